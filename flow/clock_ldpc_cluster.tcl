@@ -7,6 +7,18 @@ set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 # um as it gets on the flow's M5 estimate of clock wire, and its slew stays near 20 ps.
 set segment_limit 115.0
 
+# Register lines take their latency from cells rather than wire: a chain of the engine tree's
+# smallest buffer with segments of at most this length (um), laid straight from the hub to the
+# tap where the delay allows. Lines of BUFx12f segments of about 105 um each folded back on
+# themselves to give the latency, and their routed segments coupled to each other, so that the
+# register groups arrived up to 113 ps apart at FF where the placement estimate had them within
+# 2 ps (run cluster signoff 1).
+set register_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set register_segment_limit 50.0
+# Delay that a um of segment adds to a stage at aged SS, for a line's first tuning step: BUFx4
+# stages came out near 22 ps of their own plus 0.4 ps per um (first trial of run cluster route 4)
+set register_wire_slope 0.4
+
 # Widest or tallest group of the top's registers that one register tree serves (um)
 set group_span 150.0
 
@@ -306,7 +318,7 @@ proc output_net {inst} {
 }
 
 # Lines are kept by name, so that a register line can be rebuilt with another length.
-proc build_line {name head tail count length} {
+proc build_line {name head tail count length {master ""}} {
     global lines
     set result [line_points [buffer_point $head] [buffer_point $tail] $count $length]
     if {[lindex $result 0] ne "ok"} { return 0 }
@@ -314,7 +326,7 @@ proc build_line {name head tail count length} {
     set index 1
     set buffers {}
     foreach point [lindex $result 1] {
-        set inst [add_buffer ${name}_$index $point]
+        set inst [add_buffer ${name}_$index $point $master]
         drive $inst [output_net $previous]
         lappend buffers $inst
         set previous $inst
@@ -557,48 +569,58 @@ puts [format "trunk: 8 engine lines of %d segments of %.1f um, farthest engine %
     $engine_count $engine_length $farthest]
 
 # Each register line's segment count and length follow its measured delay. The stage delay is
-# taken as linear in the segment length through the line's last two builds, or in proportion
-# to it where those lie less than 5 um apart, which leaves the slope to noise.
-proc stage_delay {history length} {
+# taken as linear in the segment length through the line's last two builds. Where those lie less
+# than 2 um apart, or give no rising slope or almost none of the buffer's own delay, the slope is
+# taken as the wire's prior one through the last build.
+proc stage_fit {history} {
+    global register_wire_slope
     lassign [lindex $history end] length_b delay_b
-    if {[llength $history] == 1 || abs($length_b - [lindex $history end-1 0]) < 5.0} {
-        return [expr {$delay_b * $length / $length_b}]
+    if {[llength $history] > 1} {
+        lassign [lindex $history end-1] length_a delay_a
+        if {abs($length_b - $length_a) >= 2.0} {
+            set slope [expr {($delay_b - $delay_a) / ($length_b - $length_a)}]
+            set fixed [expr {$delay_b - $slope * $length_b}]
+            if {$slope > 0 && $fixed > 0.1 * $delay_b} { return [list $fixed $slope] }
+        }
     }
-    lassign [lindex $history end-1] length_a delay_a
-    expr {$delay_a + ($delay_b - $delay_a) * ($length - $length_a) / ($length_b - $length_a)}
+    set fixed [expr {max(0.2 * $delay_b, $delay_b - $register_wire_slope * $length_b)}]
+    list $fixed [expr {($delay_b - $fixed) / $length_b}]
+}
+
+proc stage_delay {history length} {
+    lassign [stage_fit $history] fixed slope
+    expr {$fixed + $slope * $length}
 }
 
 proc stage_length {history delay} {
-    lassign [lindex $history end] length_b delay_b
-    if {[llength $history] == 1 || abs($length_b - [lindex $history end-1 0]) < 5.0} {
-        return [expr {$length_b * $delay / $delay_b}]
-    }
-    lassign [lindex $history end-1] length_a delay_a
-    expr {$length_a + ($delay - $delay_a) * ($length_b - $length_a) / ($delay_b - $delay_a)}
+    lassign [stage_fit $history] fixed slope
+    expr {($delay - $fixed) / $slope}
 }
 
-# A register line for a wanted delay: the fewest segments that can give it within the segment
-# limit, one more where the rows leave no line of that count
+# A register line for a wanted delay: the most segments whose straight line from the head to the
+# tap stays within the delay, each stretched for the rest up to the segment limit. A line that
+# the rows leave no way for takes one segment more.
 proc register_line {name head tail wanted history} {
-    global segment_limit
+    global register_segment_limit register_master
     set reach [distance [buffer_point $head] [buffer_point $tail]]
-    set fewest [expr {max(1, int(ceil($reach / $segment_limit)))}]
-    set first [expr {max($fewest, int(ceil($wanted / [stage_delay $history $segment_limit])))}]
-    for {set count $first} {$count < $first + 4} {incr count} {
-        if {$count == 1} {
-            set length $reach
-        } else {
-            set length [stage_length $history [expr {double($wanted) / $count}]]
-            set length [expr {min($segment_limit, max($reach * 1.002 / $count, $length))}]
-        }
-        if {[build_line $name $head $tail $count $length]} return
+    set fewest [expr {max(1, int(ceil($reach / $register_segment_limit)))}]
+    set count $fewest
+    while {($count + 1) * [stage_delay $history [expr {$reach * 1.002 / ($count + 1)}]] <= $wanted} {
+        incr count
     }
-    error "trunk: no line for $name from $first segments up"
+    for {set tries 0} {$tries < 4} {incr tries; incr count} {
+        set straight [expr {$count == 1 ? $reach : $reach * 1.002 / $count}]
+        set length [stage_length $history [expr {double($wanted) / $count}]]
+        set length [expr {$count == 1 ? $reach : min($register_segment_limit, max($straight, $length))}]
+        if {[build_line $name $head $tail $count $length $register_master]} return
+    }
+    error "trunk: no line for $name from $fewest segments up"
 }
 
-# Register lines start like the engine lines, and are tuned once the trees are built.
+# Register lines start straight, on a guess of 42 ps for a stage at the segment limit and 420 ps
+# for the line, and are tuned once the trees are built.
 foreach head $register_heads entry $taps {
-    register_line [lindex $entry 0]_line $head [lindex $entry 1] $engine_count [list [list $engine_length 1.0]]
+    register_line [lindex $entry 0]_line $head [lindex $entry 1] 420.0 [list [list $register_segment_limit 42.0]]
 }
 
 detailed_placement

@@ -21,7 +21,14 @@ report_tns -digits 1
 
 # Repair moves and adds cells, and the routes are then made again. Incremental routing around
 # repair stopped the top with an edge usage of 65535 (GRT-0228).
-repair_design -slew_margin 10 -cap_margin 10
+# The top's routed nets came out slower than their global routes: 62 pins over the data slew at
+# SS, the worst a 181 um net on the top's scan path at 202 ps (run cluster signoff 2). It takes a
+# wider slew margin and a longest net of 120 um.
+if {$design eq "ldpc_cluster"} {
+    repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 120
+} else {
+    repair_design -slew_margin 10 -cap_margin 10
+}
 # The top's margin is the widest: its routed clock lines came out up to 113 ps apart at FF where
 # the global route's estimate had them balanced (run cluster signoff 1).
 set hold_margin [expr {$design eq "ldpc_cluster" ? 45 : 15}]
