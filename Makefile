@@ -235,4 +235,6 @@ checks:
 	openroad -python -exit scripts/clock_layers.py ldpc_cluster build/flow/ldpc_cluster/final.odb || status=1; \
 	scripts/flat_timing.sh ldpc_engine || status=1; \
 	scripts/flat_timing.sh ldpc_cluster || status=1; \
+	$(PYTHON) scripts/ir_blocks.py build/signoff/ldpc_cluster/ir --block-report build/signoff/ldpc_engine/report.json \
+		|| status=1; \
 	exit $$status

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work, against the requirements alone, by working concrete cases through it.
 Each row below is a fault shown by a failing case, with the fix now in the design specification and the test or
 run that covers it. Rows R1 to R16 come from that review. Rows C1 to C4 are cases found later and settled the
-same way, C4 not yet.
+same way.
 
 Testbench runs are named by their plusargs (``+test=NAME``), and physical checks by their records in ``runs/``.
 
@@ -151,7 +151,10 @@ Testbench runs are named by their plusargs (``+test=NAME``), and physical checks
        placement estimate that tunes the lines sees none, so at FF the groups arrived up to 113 ps apart and
        hold between groups missed by 37 ps (run *cluster signoff 1*).
      - serious
-     - Open. A hold margin of 30 ps after the tree and 45 ps at global route narrowed the flow's routed miss
-       from -44.4 to -19.8 ps; a spacing rule on the trunk's nets stopped global routing with overflow. The
-       lines need segments that do not run side by side, or cells rather than wire for their delay.
-     - the top's slack check (run *cluster route 3*)
+     - Each register line is a chain of BUFx4 buffers laid straight from the register hub to its tap, with
+       segments of at most 50 um, so that its latency comes from the buffers and it does not fold (12 to 18
+       stages a line). The worst routed segment now has 2.7 fF of coupling in 3.3 fF, and the flow's
+       routed hold went from -19.8 to +26.9 ps (run *cluster route 4*). Before that, a hold margin of 30 ps
+       after the tree and 45 ps at global route had narrowed the miss from -44.4 ps, and a spacing rule on
+       the trunk's nets had stopped global routing with overflow.
+     - the top's slack check (run *cluster signoff 3*)

@@ -408,6 +408,14 @@ top's registers are split into groups of at most 150 um, each with its own tree 
 and each line is rebuilt until the group's mean slow arrival meets the engines' pin arrival plus their internal
 latency from the engine's Liberty view. ``fab_clk`` gets a tree of its own from the tree builder.
 
+A register line needs about 420 ps at aged SS for a tap 30 to 350 um from the hub. Built of BUFx12f segments of
+about 105 um, the lines folded back on themselves, their routed segments coupled to each other, and the groups
+came out up to 113 ps apart at FF (design review C4). Each line is now a chain of BUFx4 buffers laid straight
+from the hub to its tap, with segments of at most 50 um, so that the buffers give the latency: 12 to 18 stages,
+each about 22 ps plus 0.4 ps per um at aged SS (run *cluster route 4*). Being mostly cell delay, the lines gain
+more at FF than the engine lines do, and the top's groups then arrive 30 to 41 ps before the engines' registers
+on the estimate.
+
 On the second pass (runs *engine signoff 2* and *cluster route 2*) the engine's registers see the clock 328 ps
 after the engine pin on average at aged SS, and the trunk reaches the engine pins in 264.6 to 267.1 ps, within
 2.5 ps of each other. On the first pass (runs *engine route 1* and *cluster route 1*) neither tree met its budget. The engine's

@@ -48,8 +48,12 @@ clocks       pass     16 of 16
 constraints  pass     sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3
 macros       pass     the routed engine's LEF is the one the layout was made with (its pending
                       row, now removed, was the only item that failed)
-ir, lvs      not run  the layout run was killed for memory (below)
-routing      not run  as above
+lvs          pass     7 of 7 (in the later layout run, below)
+parasitics   pass     3 of 3 (later layout run)
+routing      pass     6 of 6 (later layout run)
+ir           FAIL     2.42% on VDD (16.9 mV at u_engine6), 2.82% on VSS (19.7 mV at u_engine3),
+                      against 1.5% (later layout run)
+levels       FAIL     the engine's full report predates the RTL change of commit 7ecbda4
 ============ ======== ===========================================================================
 
 Flat timing of the top with both netlists and sign-off's parasitics (``scripts/flat_timing.sh
@@ -69,3 +73,27 @@ ldpc_cluster``, on this run's layout and the engine's of run *engine signoff 2*)
 The setup miss at SS runs from ``llr_data[17]`` to ``u_dispatch.g_pair[0].upstream_data[17]_reg``.
 The trunk's spread of 33 ps between engines is its routed form: the clock-tree stage read 264.6 to
 267.0 ps for the same lines on its estimate.
+
+Layout checks, second try
+-------------------------
+
+The checks that the killed run had not reached ran again on the same layout, alone beside the
+flow's rebuild of the top (``--only ir,lvs,routing,parasitics,levels,goals -j 3``, 1 h 41 min):
+LVS, parasitics and routing passed; IR drop failed; levels failed because the engine's last full
+report was written before the RTL change of commit 7ecbda4; goals read no bench figure, since the
+bench was not in the run.
+
+The solver's files (ir/NET.voltage.csv and NET.current.csv) show where the drop lies. Each engine
+has one node, and on each of its 44 M6 supply straps the solver draws the strap's whole current,
+about 3.5 mA, at the point nearest the engine's centre; the strap's 4 to 7 um from there to the
+top's nearest M6-M7 vias (0.288 um wide, 0.38 ohm a square) drop 13 of u_engine6's 16.9 mV. In the
+engine the cells draw the current along the strap. ``scripts/ir_blocks.py`` takes that segment off
+and adds the engine's own 0.30%::
+
+    VDD  top cells 4.67 mV (0.67%)    engines, grid at the vias plus 0.30%:  0.94% to 1.49%
+    VSS  top cells 8.56 mV (1.22%)    engines:                                1.20% to 1.86%
+
+so the top still misses on VSS at u_engine2 to u_engine6 (1.55% to 1.86%). Of the solver's I2R
+loss in wires on VDD, the engines' straps hold 66%, M8 17%, M7 9% and M9 7%; the engines draw about
+3 W/mm2 under a mesh of 1.6 um straps on an 8 um pitch.
+

@@ -1,6 +1,6 @@
 """Static drop at the top with each hardened block fed over its supply straps, from sign-off's own IR run.
 
-    python3 scripts/ir_blocks.py IR_DIR [--lef LEF] [--blocks REGEX] [--block-drop PCT] [--limit PCT]
+    python3 scripts/ir_blocks.py IR_DIR (--block-drop PCT | --block-report REPORT) [--lef LEF] [--blocks REGEX] [--limit PCT]
 
 IR_DIR is the ir folder of a sign-off run of the top (NET.tcl, NET.voltage.csv and NET.current.csv for
 each supply net). Sign-off's solver draws each hardened block's current from one node on each of the
@@ -14,8 +14,8 @@ and reports, for each supply net:
   the vias either side of the node: the node's voltage less the drop of the strap segment between
   them, whose current the solver gives and whose resistance is the strap's sheet resistance (from
   NET.tcl) times its length over its width (from the block's LEF);
-- the block's figure: the grid's drop at its vias plus the block's own drop (--block-drop, from the
-  block's own sign-off run).
+- the block's figure: the grid's drop at its vias plus the block's own drop (--block-drop, or the
+  figure ir_drop_pct of the block's own sign-off report, --block-report).
 
 It passes when the top's cells and every block's figure are within --limit. The grid's drop at the vias
 still comes from a solution in which the current entered at the node, so it is an estimate. Exit 0 on
@@ -24,6 +24,7 @@ pass, 1 on a miss, 2 when something it needs is missing or unreadable.
 
 import argparse
 import csv
+import json
 import math
 import re
 import sys
@@ -194,14 +195,22 @@ def main(argv=None):
     parser.add_argument("ir_dir", type=Path)
     parser.add_argument("--lef", type=Path, default=Path("build/flow/ldpc_engine/ldpc_engine.lef"))
     parser.add_argument("--blocks", default=r"^u_engine\d+$")
-    parser.add_argument("--block-drop", type=float, required=True,
-                        help="the block's own drop in percent, from its own sign-off run")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--block-drop", type=float, help="the block's own drop in percent, from its own sign-off run")
+    source.add_argument("--block-report", type=Path, help="the block's sign-off report.json, for its ir_drop_pct")
     parser.add_argument("--limit", type=float, default=1.5)
     parser.add_argument("--nets", default="VDD,VSS")
     args = parser.parse_args(argv)
     try:
         if not args.lef.is_file():
             raise CannotRun(f"missing {args.lef}")
+        if args.block_report is not None:
+            if not args.block_report.is_file():
+                raise CannotRun(f"missing {args.block_report}")
+            try:
+                args.block_drop = float(json.loads(args.block_report.read_text())["figures"]["ir_drop_pct"])
+            except (ValueError, KeyError, TypeError) as error:
+                raise CannotRun(f"{args.block_report} gives no ir_drop_pct ({error})") from None
         if not math.isfinite(args.block_drop) or args.block_drop < 0:
             raise CannotRun(f"block drop {args.block_drop}")
         pattern = re.compile(args.blocks)

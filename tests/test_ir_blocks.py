@@ -95,3 +95,14 @@ def test_cannot_run_without_a_strap_segment_at_the_node(tmp_path, capsys):
     (tmp_path / "VDD.voltage.csv").write_text(text)
     assert ir_blocks.main([str(tmp_path), "--lef", str(lef), "--block-drop", "0.3"]) == 2
     assert "no strap segment" in capsys.readouterr().out
+
+
+def test_reads_the_blocks_drop_from_its_report(tmp_path, capsys):
+    run(tmp_path, "0.688", "0.699", "0.012", "0.001")
+    report = tmp_path / "report.json"
+    report.write_text('{"figures": {"ir_drop_pct": 0.3}}')
+    lef = tmp_path / "blk.lef"
+    assert ir_blocks.main([str(tmp_path), "--lef", str(lef), "--block-report", str(report)]) == 0
+    report.write_text('{"figures": {}}')
+    assert ir_blocks.main([str(tmp_path), "--lef", str(lef), "--block-report", str(report)]) == 2
+    assert "no ir_drop_pct" in capsys.readouterr().out
