@@ -451,6 +451,14 @@ wide that drops through M7 to those pins. At this power density the top meets it
 the bump array over the block with each rail's bumps 40 um apart and each feed point spread over its bump's
 16 um pad on M9 (design review finding R3). The integration notes give this as a requirement on the package.
 
+Measured, the engine draws 107 mW on the workload (run *engine signoff 2*), and sign-off's IR run of the top
+counted 0.865 W in all. The top then dropped 2.42% on VDD and 2.82% on VSS, all of it at the engines (run
+*cluster signoff 2*). Sign-off's solver draws each engine strap's current at the one point nearest the engine's
+centre; with that strap segment taken off (``scripts/ir_blocks.py``), the grid at the engines' vias reads up to
+1.19% on VDD and 1.56% on VSS, over the top's 1.5% at two engines, and with the engine's own 0.30% at most
+1.87%, within the 2% that the levels share. At about 3 W/mm2 over the engines the top's M7 to M9 grid needs
+more metal, or more bumps, than planned.
+
 Scan
 ----
 

@@ -90,10 +90,13 @@ top's nearest M6-M7 vias (0.288 um wide, 0.38 ohm a square) drop 13 of u_engine6
 engine the cells draw the current along the strap. ``scripts/ir_blocks.py`` takes that segment off
 and adds the engine's own 0.30%::
 
-    VDD  top cells 4.67 mV (0.67%)    engines, grid at the vias plus 0.30%:  0.94% to 1.49%
-    VSS  top cells 8.56 mV (1.22%)    engines:                                1.20% to 1.86%
+    net  top cells         grid at the engines' vias   with the engine's own drop
+    VDD  4.67 mV (0.67%)   0.64% to 1.19%              0.95% to 1.50%
+    VSS  8.56 mV (1.22%)   0.90% to 1.56%              1.20% to 1.87%
 
-so the top still misses on VSS at u_engine2 to u_engine6 (1.55% to 1.86%). Of the solver's I2R
+The requirements allow 2% per rail, shared between the levels (1.5% for the top, 0.5% for the
+engine): the totals are within 2%, and the grid at u_engine4 (1.56%) and u_engine6 (1.51%) is over
+the top's share on VSS. Of the solver's I2R
 loss in wires on VDD, the engines' straps hold 66%, M8 17%, M7 9% and M9 7%; the engines draw about
 3 W/mm2 under a mesh of 1.6 um straps on an 8 um pitch.
 

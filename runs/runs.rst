@@ -35,4 +35,5 @@ cluster route 3, trials    cluster    global   n/a     n/a      n/a        n/a  
 cluster route 3            cluster    route    +11.5   0        -19.8      0     3,389 um2 (2.41%)      cluster_route_3.rst
 cluster signoff 2, split   cluster    signoff  -0.2    -0.2     -12.6      0     n/a                    cluster_signoff_2.rst
 cluster route 4            cluster    route    +5.2    0        +26.9      0     n/a                    cluster_route_4.rst
+cluster signoff 3, split   cluster    signoff  +10.8   0        +38.0      0     n/a                    cluster_signoff_3.rst
 ========================== ========== ======== ======= ======== ========== ===== ====================== ==========================================

@@ -1,6 +1,7 @@
 """Static drop at the top with each hardened block fed over its supply straps, from sign-off's own IR run.
 
-    python3 scripts/ir_blocks.py IR_DIR (--block-drop PCT | --block-report REPORT) [--lef LEF] [--blocks REGEX] [--limit PCT]
+    python3 scripts/ir_blocks.py IR_DIR (--block-drop PCT | --block-report REPORT) [--lef LEF] [--blocks REGEX]
+        [--limit PCT] [--total-limit PCT]
 
 IR_DIR is the ir folder of a sign-off run of the top (NET.tcl, NET.voltage.csv and NET.current.csv for
 each supply net). Sign-off's solver draws each hardened block's current from one node on each of the
@@ -14,10 +15,12 @@ and reports, for each supply net:
   the vias either side of the node: the node's voltage less the drop of the strap segment between
   them, whose current the solver gives and whose resistance is the strap's sheet resistance (from
   NET.tcl) times its length over its width (from the block's LEF);
-- the block's figure: the grid's drop at its vias plus the block's own drop (--block-drop, or the
+- the block's total: the grid's drop at its vias plus the block's own drop (--block-drop, or the
   figure ir_drop_pct of the block's own sign-off report, --block-report).
 
-It passes when the top's cells and every block's figure are within --limit. The grid's drop at the vias
+The levels share the drop that the requirements allow, since their drops add: the top's cells and the
+grid at every block's vias must be within the top's share (--limit, 1.5%), and every block's total
+within the whole (--total-limit, 2%). The grid's drop at the vias
 still comes from a solution in which the current entered at the node, so it is an estimate. Exit 0 on
 pass, 1 on a miss, 2 when something it needs is missing or unreadable.
 """
@@ -128,7 +131,7 @@ def segments_at(path, nodes):
     return found
 
 
-def check_net(ir_dir, net, lef, block_pattern, block_drop, limit):
+def check_net(ir_dir, net, lef, block_pattern, block_drop, limit, total_limit):
     script = ir_dir / f"{net}.tcl"
     voltages = ir_dir / f"{net}.voltage.csv"
     currents = ir_dir / f"{net}.current.csv"
@@ -182,11 +185,12 @@ def check_net(ir_dir, net, lef, block_pattern, block_drop, limit):
         node_pct = 100 * abs(volts - reference) / scale
         grid_pct = 100 * grid_drop / scale
         total = grid_pct + block_drop
-        ok = total <= limit
-        passed = passed and ok
+        grid_ok = grid_pct <= limit
+        total_ok = total <= total_limit
+        passed = passed and grid_ok and total_ok
         lines.append(f"{net}: {name} node {1000 * abs(volts - reference):.2f} mV ({node_pct:.2f}%), grid at its vias "
-                     f"{1000 * grid_drop:.2f} mV ({grid_pct:.2f}%), with its own {block_drop:.2f}% "
-                     f"{total:.2f}% {'ok' if ok else 'OVER'}")
+                     f"{1000 * grid_drop:.2f} mV ({grid_pct:.2f}%{'' if grid_ok else ' OVER'}), with its own "
+                     f"{block_drop:.2f}% {total:.2f}%{'' if total_ok else ' OVER'}")
     return passed, lines
 
 
@@ -198,7 +202,8 @@ def main(argv=None):
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--block-drop", type=float, help="the block's own drop in percent, from its own sign-off run")
     source.add_argument("--block-report", type=Path, help="the block's sign-off report.json, for its ir_drop_pct")
-    parser.add_argument("--limit", type=float, default=1.5)
+    parser.add_argument("--limit", type=float, default=1.5, help="the top's share of the drop, percent")
+    parser.add_argument("--total-limit", type=float, default=2.0, help="the drop that the levels share, percent")
     parser.add_argument("--nets", default="VDD,VSS")
     args = parser.parse_args(argv)
     try:
@@ -216,13 +221,14 @@ def main(argv=None):
         pattern = re.compile(args.blocks)
         passed = True
         for net in args.nets.split(","):
-            ok, lines = check_net(args.ir_dir, net, args.lef, pattern, args.block_drop, args.limit)
+            ok, lines = check_net(args.ir_dir, net, args.lef, pattern, args.block_drop, args.limit, args.total_limit)
             passed = passed and ok
             print("\n".join(lines))
     except CannotRun as error:
         print(f"ir_blocks: FAIL (cannot run): {error}")
         return 2
-    print(f"ir_blocks: {'PASS' if passed else 'FAIL'} (estimate; limit {args.limit}%)")
+    print(f"ir_blocks: {'PASS' if passed else 'FAIL'} (estimate; top's share {args.limit}%, levels together "
+          f"{args.total_limit}%)")
     return 0 if passed else 1
 
 

@@ -54,16 +54,24 @@ def run(tmp_path, vdd_block, vdd_cell, vss_block, vss_cell, current="1.0e-03", b
 
 def test_passes_when_the_grid_at_the_vias_is_within_the_limit(tmp_path, capsys):
     # 1 mA through 6 um of 0.288 um strap at 0.38 ohm a square is 7.9 mV: the node reads 12 mV of
-    # drop, the grid at its vias 4.1 mV (0.59%), 0.89% with the block's own 0.3%.
+    # drop, the grid at its vias 4.1 mV (0.58%), 0.88% with the block's own 0.3%.
     assert run(tmp_path, "0.688", "0.699", "0.012", "0.001") == 0
     assert "PASS" in capsys.readouterr().out
 
 
-def test_fails_when_a_block_is_over_the_limit(tmp_path, capsys):
+def test_fails_when_the_grid_at_a_block_is_over_the_tops_share(tmp_path, capsys):
     # Node 20 mV down: the grid at its vias 12.1 mV (1.73%)
     assert run(tmp_path, "0.680", "0.699", "0.012", "0.001") == 1
     output = capsys.readouterr().out
-    assert "OVER" in output and "FAIL" in output
+    assert "1.73% OVER" in output and "FAIL" in output
+
+
+def test_fails_when_a_blocks_total_is_over_the_shared_limit(tmp_path, capsys):
+    # The grid at the vias 4.1 mV (0.58%) passes the top's share; with an own drop of 1.5% the total
+    # of 2.08% does not.
+    assert run(tmp_path, "0.688", "0.699", "0.012", "0.001", block_drop="1.5") == 1
+    output = capsys.readouterr().out
+    assert "2.08% OVER" in output and "FAIL" in output
 
 
 def test_fails_when_a_top_cell_is_over_the_limit(tmp_path, capsys):

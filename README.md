@@ -6,19 +6,22 @@ of the 16 values of every symbol. Eight identical engines decode by block-layere
 partition with twelve SRAM macros, and a top level hands codewords to free engines, collects tagged results
 and holds the AHB-Lite registers. The design is **not signed off**. Both levels are routed to GDS and every
 `signoff` check has run on each. The engine meets timing and IR drop and misses on clock slew, data slew and its
-mutant draw (run *engine signoff 2*). The top, rebuilt around the routed engine (run *cluster route 3*), passes
-DRC, gate-level simulation, crossings, mutants and the power checks, and misses on hold at FF (-12.6 ps)
-between its own register groups, which its folded clock lines bring apart, on data slew, and by 0.24 ps on one
-setup endpoint; its IR, LVS and routing checks were not run on this layout (run *cluster signoff 2*).
+mutant draw (run *engine signoff 2*). The top, rebuilt with register clock lines that take their latency from
+buffers instead of folded wire (run *cluster route 4*), now meets setup (+10.8 ps) and hold (+38.0 ps at FF)
+in sign-off and hold in flat timing, and passes LVS, routing, gate-level simulation, crossings and the
+constraint checks; it misses on data slew (6 pins), on the clock skew of its LLR input registers (51.3 ps
+against 50 ps), on IR drop at the engines (2.42% and 2.82% against 1.5% on the previous layout, whose grid it
+shares) and in flat setup at SS (-40.1 ps), where the routed trunk reaches one engine 30 ps before another
+(run *cluster signoff 3*).
 
 ![Engine routed](runs/engine_route_2.png)
 
 The routed engine (run *engine route 2*): five posterior banks in the north row, five message banks in the
 south row, the register files in the central column, and the compute cross between them.
 
-![Top routed](runs/cluster_route_3.png)
+![Top routed](runs/cluster_route_4.png)
 
-The routed top (run *cluster route 3*): the south row of five engines, the north row of three mirrored
+The routed top (run *cluster route 4*): the south row of five engines, the north row of three mirrored
 engines west of the notch, and the spine between them with the dispatch, collection and register logic.
 
 ## Targets and results
@@ -26,29 +29,30 @@ engines west of the notch, and the spine between them with the dispatch, collect
 Figures are at aged SS (0.63 V, 100 C, 4% aging on top of 5% OCV) and rest on the SRAM macros'
 typical-only views, so every timing figure is an estimate. The engine's figures come from its second full
 sign-off run (run *engine signoff 2*, layout from the flow of commit 750f56b), the top's from run *cluster
-route 3* (flow of commit 96ad8cc) and the runs of *cluster signoff 2*, and the bench figure from commit 003ff76.
+route 4* (flow of commit 824adbd) and the runs of *cluster signoff 3*, its IR drop from *cluster signoff 2*
+(same grid, previous layout), and the bench figure from commit 003ff76.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | engine setup, `dec_clk` 1.0 GHz, routed | WNS >= 0 | +5.2 ps | engine signoff 2 |
 | engine hold, routed | WNS >= 0 | +9.1 ps (FF) | engine signoff 2 |
-| top setup, routed | WNS >= 0 | -0.24 ps (1 endpoint) | cluster signoff 2 |
-| top hold, routed | WNS >= 0 | -12.6 ps at FF (26 endpoints) | cluster signoff 2 |
-| top flat timing, both netlists | WNS >= 0 | setup -36.4 ps (SS), hold -13.1 ps (FF) | cluster signoff 2 |
-| top trunk at the engine pins, aged SS, flat | 200 ps, pins within 16 ps | 208.5 to 241.5 ps | cluster signoff 2 |
-| clock insertion and skew, flat | 600 ps and 100 ps; engine share 250 ps | top 650.3 ps, 231.6 ps; engine alone 416.8 ps, 159.3 ps; share 408.5 ps | cluster signoff 2, engine signoff 2 |
+| top setup, routed | WNS >= 0 | +10.8 ps (SS) | cluster signoff 3 |
+| top hold, routed | WNS >= 0 | +38.0 ps (FF) | cluster signoff 3 |
+| top flat timing, both netlists | WNS >= 0 | setup -40.1 ps (SS, TNS -147 ps), hold +11.2 ps (FF) | cluster signoff 3 |
+| top trunk at the engine pins, aged SS, flat | 200 ps, pins within 16 ps | 199.5 to 231.3 ps | cluster signoff 3 |
+| clock insertion and skew, flat | 600 ps and 100 ps; engine share 250 ps | top 640.1 ps, 221.4 ps; engine alone 416.8 ps, 159.3 ps; share 408.5 ps | cluster signoff 3, engine signoff 2 |
 | iteration cycles (workload run) | at most 15,000 | 13,869 | bench, +test=workload |
 | engine utilization | 45 to 47% | 45.69% | engine route 2 |
-| SLVT share of placed cells | at most 32% | 12.4% engine, 5.5% top | engine route 2, cluster route 3 |
+| SLVT share of placed cells | at most 32% | 12.4% engine, 6.3% top | engine route 2, cluster route 4 |
 | scan chains | about 1,000 flip-flops | 786 or 787 (engine), 784 and 243 (top) | engine route 2, cluster route 3 |
 | engine cells | plan: 27,000 placed | 52,833 at synthesis, 70,172 placed with taps | engine signoff 2 |
-| clock wire below its layers | at most 5% | 13.09% engine, 4.72% top | engine route 2, cluster route 3 |
-| static IR drop | 0.5% engine, 1.5% top | 0.30% engine; top passed on the previous layout, not run on this one | engine signoff 2, cluster signoff 1 |
+| clock wire below its layers | at most 5% | 13.09% engine, 9.05% top | engine route 2, cluster route 4 |
+| static IR drop | 2% per rail: 0.5% engine, 1.5% top | 0.30% engine; top 2.42% (VDD) and 2.82% (VSS), by the project's estimate 1.56% at the engines' vias and 1.87% with the engine's own | engine signoff 2, cluster signoff 2 |
 | line and branch coverage | at least 90% | 98.5% and 98.5% | engine signoff 2 |
 | engine outline | 46% utilization | 152.6 x 230.6 um, 35,187 um2 | engine route 2 |
-| die | goal on die_area_um2 | 345,514 um2 (bounding box 423,345 um2) | cluster route 2 and 3 |
+| die | goal on die_area_um2 | 345,514 um2 (bounding box 423,345 um2) | cluster route 2 to 4 |
 | DRC | no marker outside the stock rules | engine pass (its draw), top pass (864 of 4,316 windows) | engine signoff 2, cluster signoff 2 |
-| sign-off, both levels | SIGNOFF PASS | engine FAIL (23 passed); top no verdict (split runs; slack and slew open, IR, LVS and routing not run) | engine signoff 2, cluster signoff 2 |
+| sign-off, both levels | SIGNOFF PASS | engine FAIL (23 passed); top no verdict (split runs; slew, port skew and IR open) | engine signoff 2, cluster signoff 3 |
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst). The design is twice the planned size (the design
 specification's Size section gives the counts and their causes).
@@ -61,9 +65,12 @@ shift check, coverage (98.5% of lines and branches, part of CI), and both levels
 violation. In the engine's second full sign-off run, timing in every mode and corner, IR drop, routing, DRC (on
 the windows that the run draws), LVS, equivalence, power, gate-level simulation, crossings and the constraint
 checks passed, and the project's flat timing of the engine met setup and hold in every session. In the top's
-runs of *cluster signoff 2*, DRC (on its 864 windows), gate-level simulation (24 of 24), crossings, mutants,
-bench, coverage, equivalence, the power grid, placement and power passed, and so did its clock (16 of 16), corner and constraint checks. The top's layout
-check passed 66 of 66 items and its clock wire below M6 is 4.72%, within the 5% limit.
+runs of *cluster signoff 3*, setup and hold in every mode and corner, LVS, routing, parasitics, gate-level
+simulation (24 of 24), crossings, bench, coverage, equivalence, the power grid, placement, macros, corners and
+the constraint checks passed, and flat timing met hold in every session; the top's mutant check passed on the
+same RTL in *cluster signoff 2*. The top's hold between its own register groups (design review C4) is settled:
+its register lines are chains of buffers laid straight from the hub, and the flow's routed hold went from
+-19.8 to +26.9 ps. The top's layout check passed 66 of 66 items.
 
 Open, and listed in signoff/pending where the sign-off command judges it:
 
@@ -73,19 +80,23 @@ Open, and listed in signoff/pending where the sign-off command judges it:
   by proof);
 - the engine's clock tree: skew 159 ps flat against 100 ps, its share of insertion 411 ps against 250 ps,
   and 13.1% of its clock wire below M5 against 5%;
-- the top's clock: the trunk reaches the engine pins in 208.5 to 241.5 ps flat at aged SS, against its 200 ps
-  share and 16 ps of spread, and insertion through both levels is 650 ps against 600 ps with 232 ps of skew;
-- the top's hold between its own register groups: each register line folds back on itself to match the
-  engines' latency, its routed segments couple to each other (25% to 62% of the lines' capacitance), and the
-  groups arrive apart. A wider hold margin narrowed the flow's routed miss from -44.4 to -19.8 ps; flat timing
-  reads -13.1 ps at FF (design review C4); sign-off reads -12.6 ps at FF on 26 endpoints;
-- the top's flat setup: -36.4 ps at SS from `llr_data` to the dispatch's upstream registers, where the top
-  alone misses by 0.24 ps on one endpoint;
-- the top's data slew: 62 pins over 90 ps at SS, the worst a 181 um net on the top's scan path (202 ps) and
-  the scan output ports (up to 133 ps);
-- the top's IR drop, LVS, routing and parasitics checks on this layout: the run that held them was killed by the
-  kernel for memory in its IR check, beside the DRC and the flat-timing sessions. They passed on the previous
-  layout (run *cluster signoff 1*), which has the same floorplan and grid; that is no verdict on this one;
+- the top's clock: the routed trunk reaches the engine pins in 199.5 to 231.3 ps flat at aged SS, against its
+  200 ps share and 16 ps of spread (the clock-tree stage had them within 2.4 ps), and insertion through both
+  levels is 640 ps against 600 ps with 221 ps of skew; its LLR input registers arrive 51.3 ps before the port
+  registers' mean, against 50 ps (their register line has the most wire and came out early routed); and
+  9.05% of the top's clock wire above the leaf buffers lies below M6 against 5%, the same 646 um as before
+  over half the wire, now that the folded lines are gone;
+- the top's flat setup: -40.1 ps at SS from `pair_iter_cap` into `u_engine7`, which the routed trunk reaches
+  earliest; the top alone, on the engines' Liberty views, meets it by 10.8 ps;
+- the top's data slew: 6 pins over 90 ps at SS (62 before), on its scan path and scan output ports;
+- the top's IR drop: 2.42% on VDD and 2.82% on VSS against 1.5% on the previous layout, with the same grid and
+  the engines at 107 mW each. Sign-off's solver draws each engine strap's current at one point; the project's
+  estimate (`scripts/ir_blocks.py`), which takes that point's strap segment off, reads the grid at the
+  engines' vias at up to 1.56% on VSS, over the top's 1.5% at two engines, and 1.87% with the engine's own
+  0.30%, within the 2% that the levels share; the top's grid over the engines needs more metal or bumps. The IR check of this layout ran while the engine's report was missing, so it counted no engine
+  power (0.60%, the top's cells alone) and is no verdict; nor is the power check of this layout;
+- the levels check: the engine's full sign-off report must be written again after the RTL change of commit
+  7ecbda4; a run for it was started and stopped to give the top's DRC its cores;
 - three interface cases that the testbench does not reach from the ports;
 - the four-state reset check shows CW_COUNT, FAIL_COUNT and IRQ_STATUS unknown in four-state simulation,
   because the event toggles have no reset by design; `irq` is known while IRQ_ENABLE is clear;
@@ -134,8 +145,9 @@ after each:
     make gds DESIGN=ldpc_cluster
     make signoff
 
-The ECO stage swaps cells to faster flavours of the same footprint against the extracted routed database and
-changes no wire; the final netlist comes from it. `make signoff` rebuilds both levels to GDS at a pinned eight threads, runs `signoff` on the engine and then the
+The ECO stage swaps cells to other flavours of the same footprint against the extracted routed database, faster
+for setup and slew and slower on the data paths of hold misses, and changes no wire; the final netlist comes
+from it. `make signoff` rebuilds both levels to GDS at a pinned eight threads, runs `signoff` on the engine and then the
 top, and ends with the project's own checks (`make checks`): the layout check of each level, the share of
 clock wire below its layers, and flat timing with clock insertion and skew through the hierarchy.
 
