@@ -3,7 +3,7 @@ Top, third sign-off
 
 ``signoff run signoff/ldpc_cluster.toml`` on the top of run *cluster route 4*, in runs with folders
 of their own: the main run (every check but DRC, mutants and levels, ``-j 4``), the DRC (``--only
-drc``) and, after the main run was lost (below), the checks that it had not reached (``--only
+drc -j 14``) and, after the main run was lost (below), the checks that it had not reached (``--only
 ir,lvs,routing,clocks,sdc,constrained,exceptions,faults -j 4``). No single run holds every check,
 so there is no verdict. The RTL, and with it the mutant check, is that of run *cluster signoff 2*,
 where mutants passed (2 of 2 items); it was not run again.
@@ -48,7 +48,8 @@ sdc          pass     23 of 23 (second run)
 constrained  pass     19 of 19; exceptions 3 of 3 (second run)
 ir           no       0.60% on the top's cells alone: no engine power was counted (below); the
              verdict  check failed only on its pending row (second run)
-drc          running
+drc          pass     3 of 3, on 864 of the die's 4,316 windows (6,493 s at -j 14); 585,449 markers
+                      lie in the 18 rules that stock blocks break too, and are not judged
 ============ ======== ===========================================================================
 
 Both the power and the IR checks take a hardened block's power from its own sign-off report. The

@@ -8,11 +8,11 @@ and holds the AHB-Lite registers. The design is **not signed off**. Both levels 
 `signoff` check has run on each. The engine meets timing and IR drop and misses on clock slew, data slew and its
 mutant draw (run *engine signoff 2*). The top, rebuilt with register clock lines that take their latency from
 buffers instead of folded wire (run *cluster route 4*), now meets setup (+10.8 ps) and hold (+38.0 ps at FF)
-in sign-off and hold in flat timing, and passes LVS, routing, gate-level simulation, crossings and the
-constraint checks; it misses on data slew (6 pins), on the clock skew of its LLR input registers (51.3 ps
-against 50 ps), on IR drop at the engines (2.42% and 2.82% against 1.5% on the previous layout, whose grid it
-shares) and in flat setup at SS (-40.1 ps), where the routed trunk reaches one engine 30 ps before another
-(run *cluster signoff 3*).
+in sign-off and hold in flat timing, and passes DRC (on the windows that sign-off draws), LVS, routing,
+gate-level simulation, crossings and the constraint checks. It misses on data slew (6 pins), on the clock
+skew of its LLR input registers (51.3 ps against 50 ps), on IR drop at the engines (2.42% and 2.82% against
+1.5% on the previous layout, whose grid it shares) and in flat setup at SS (-40.1 ps), where the routed trunk
+reaches one engine 30 ps before another (run *cluster signoff 3*).
 
 ![Engine routed](runs/engine_route_2.png)
 
@@ -51,7 +51,7 @@ route 4* (flow of commit 824adbd) and the runs of *cluster signoff 3*, its IR dr
 | line and branch coverage | at least 90% | 98.5% and 98.5% | engine signoff 2 |
 | engine outline | 46% utilization | 152.6 x 230.6 um, 35,187 um2 | engine route 2 |
 | die | goal on die_area_um2 | 345,514 um2 (bounding box 423,345 um2) | cluster route 2 to 4 |
-| DRC | no marker outside the stock rules | engine pass (its draw), top pass (864 of 4,316 windows) | engine signoff 2, cluster signoff 2 |
+| DRC | no marker outside the stock rules | engine pass (its draw), top pass (864 of 4,316 windows) | engine signoff 2, cluster signoff 3 |
 | sign-off, both levels | SIGNOFF PASS | engine FAIL (23 passed); top no verdict (split runs; slew, port skew and IR open) | engine signoff 2, cluster signoff 3 |
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst). The design is twice the planned size (the design
@@ -65,9 +65,9 @@ shift check, coverage (98.5% of lines and branches, part of CI), and both levels
 violation. In the engine's second full sign-off run, timing in every mode and corner, IR drop, routing, DRC (on
 the windows that the run draws), LVS, equivalence, power, gate-level simulation, crossings and the constraint
 checks passed, and the project's flat timing of the engine met setup and hold in every session. In the top's
-runs of *cluster signoff 3*, setup and hold in every mode and corner, LVS, routing, parasitics, gate-level
-simulation (24 of 24), crossings, bench, coverage, equivalence, the power grid, placement, macros, corners and
-the constraint checks passed, and flat timing met hold in every session; the top's mutant check passed on the
+runs of *cluster signoff 3*, setup and hold in every mode and corner, DRC (on its 864 windows), LVS, routing,
+parasitics, gate-level simulation (24 of 24), crossings, bench, coverage, equivalence, the power grid,
+placement, macros, corners and the constraint checks passed, and flat timing met hold in every session; the top's mutant check passed on the
 same RTL in *cluster signoff 2*. The top's hold between its own register groups (design review C4) is settled:
 its register lines are chains of buffers laid straight from the hub, and the flow's routed hold went from
 -19.8 to +26.9 ps. The top's layout check passed 66 of 66 items.
@@ -149,7 +149,8 @@ The ECO stage swaps cells to other flavours of the same footprint against the ex
 for setup and slew and slower on the data paths of hold misses, and changes no wire; the final netlist comes
 from it. `make signoff` rebuilds both levels to GDS at a pinned eight threads, runs `signoff` on the engine and then the
 top, and ends with the project's own checks (`make checks`): the layout check of each level, the share of
-clock wire below its layers, and flat timing with clock insertion and skew through the hierarchy.
+clock wire below its layers, flat timing with clock insertion and skew through the hierarchy, and the estimate
+of the top's IR drop at the engines from sign-off's own solver files (`scripts/ir_blocks.py`).
 
 | folder | content |
 |---|---|
