@@ -91,7 +91,7 @@ $(eval $(call stamp_rule,abstract,flow/abstract.tcl flow/abstract_obs.tcl flow/e
 $(eval $(call stamp_rule,cts,flow/cts.tcl $(wildcard flow/clock_$(DESIGN).tcl) $(CONSTRAINTS) $(SESSION),$(OUT)/5_place.odb))
 $(eval $(call stamp_rule,global_route,flow/global_route.tcl $(CONSTRAINTS) $(SESSION),$(OUT)/6_cts.odb))
 $(eval $(call stamp_rule,route,flow/detail_route.tcl $(SESSION),$(OUT)/7_global_route.odb))
-$(eval $(call stamp_rule,eco,flow/eco.tcl flow/eco_apply.py flow/extract.tcl $(CONSTRAINTS) $(SESSION),$(OUT)/8_route.odb))
+$(eval $(call stamp_rule,eco,flow/eco.tcl $(wildcard flow/eco_$(DESIGN).tcl) flow/eco_apply.py flow/extract.tcl $(CONSTRAINTS) $(SESSION),$(OUT)/8_route.odb))
 $(eval $(call stamp_rule,final,flow/final.tcl flow/extract.tcl $(SESSION),$(OUT)/$(FINAL_SOURCE).odb))
 $(eval $(call stamp_rule,route_report,flow/report_route.tcl flow/extract.tcl $(CONSTRAINTS) $(SESSION),$(OUT)/final.odb))
 $(eval $(call stamp_rule,gds,$(KIT_GDS) $(LAYOUT_GDS) $(LAYOUT_LEFS),$(OUT)/final.def))
