@@ -36,4 +36,7 @@ cluster route 3            cluster    route    +11.5   0        -19.8      0    
 cluster signoff 2, split   cluster    signoff  -0.2    -0.2     -12.6      0     n/a                    cluster_signoff_2.rst
 cluster route 4            cluster    route    +5.2    0        +26.9      0     n/a                    cluster_route_4.rst
 cluster signoff 3, split   cluster    signoff  +10.8   0        +38.0      0     n/a                    cluster_signoff_3.rst
+engine signoff 3           engine     signoff  +5.2    0        +9.1       0     9,051 um2              engine_signoff_3.rst
+cluster route 5, ECO       cluster    eco      +26.1   0        +34.8      0     n/a                    cluster_route_5.rst
+cluster grid 1, estimates  cluster    pdn      n/a     n/a      n/a        n/a   n/a                    cluster_grid_1.rst
 ========================== ========== ======== ======= ======== ========== ===== ====================== ==========================================
