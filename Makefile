@@ -9,7 +9,13 @@ FLOW_MODE ?= flow
 PLACE_TIMING_DRIVEN ?= 1
 VIEW_SOURCE ?= final
 FINAL_SOURCE ?= 9_eco
-export DESIGN OUT FLOW_THREADS FLOW_MODE PLACE_TIMING_DRIVEN FINAL_SOURCE
+# The ECO stage starts from the routed checkpoint; at the top, from the grid stage's.
+ifeq ($(DESIGN),ldpc_cluster)
+ECO_SOURCE ?= 8_grid
+else
+ECO_SOURCE ?= 8_route
+endif
+export DESIGN OUT FLOW_THREADS FLOW_MODE PLACE_TIMING_DRIVEN FINAL_SOURCE ECO_SOURCE
 
 PACKAGE := rtl/ldpc_code_pkg.sv
 ALL_RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(wildcard rtl/*.sv))
@@ -34,7 +40,7 @@ OPENROAD = openroad -exit -no_splash -threads $(FLOW_THREADS)
 CONSTRAINTS = constraints/grade.tcl constraints/$(DESIGN).sdc
 SESSION = flow/kit.tcl flow/open.tcl flow/levels.tcl
 
-.PHONY: synth floorplan pdn scan global place report cts global_route route eco final gds route_report check abstract ci ci-function ci-layout ci-flow clean
+.PHONY: synth floorplan pdn scan global place report cts global_route route grid eco final gds route_report check abstract ci ci-function ci-layout ci-flow clean
 
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/1_floorplan.odb
@@ -46,6 +52,7 @@ report: $(OUT)/place_report.txt
 cts: $(OUT)/6_cts.odb
 global_route: $(OUT)/7_global_route.odb
 route: $(OUT)/8_route.odb
+grid: $(OUT)/8_grid.odb
 eco: $(OUT)/9_eco.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
@@ -91,7 +98,8 @@ $(eval $(call stamp_rule,abstract,flow/abstract.tcl flow/abstract_obs.tcl flow/e
 $(eval $(call stamp_rule,cts,flow/cts.tcl $(wildcard flow/clock_$(DESIGN).tcl) $(CONSTRAINTS) $(SESSION),$(OUT)/5_place.odb))
 $(eval $(call stamp_rule,global_route,flow/global_route.tcl $(CONSTRAINTS) $(SESSION),$(OUT)/6_cts.odb))
 $(eval $(call stamp_rule,route,flow/detail_route.tcl $(SESSION),$(OUT)/7_global_route.odb))
-$(eval $(call stamp_rule,eco,flow/eco.tcl $(wildcard flow/eco_$(DESIGN).tcl) flow/eco_apply.py flow/extract.tcl $(CONSTRAINTS) $(SESSION),$(OUT)/8_route.odb))
+$(eval $(call stamp_rule,grid,flow/grid_$(DESIGN).tcl flow/grid_nets.py $(SESSION),$(OUT)/8_route.odb))
+$(eval $(call stamp_rule,eco,flow/eco.tcl $(wildcard flow/eco_$(DESIGN).tcl) flow/eco_apply.py flow/extract.tcl $(CONSTRAINTS) $(SESSION),$(OUT)/$(ECO_SOURCE).odb))
 $(eval $(call stamp_rule,final,flow/final.tcl flow/extract.tcl $(SESSION),$(OUT)/$(FINAL_SOURCE).odb))
 $(eval $(call stamp_rule,route_report,flow/report_route.tcl flow/extract.tcl $(CONSTRAINTS) $(SESSION),$(OUT)/final.odb))
 $(eval $(call stamp_rule,gds,$(KIT_GDS) $(LAYOUT_GDS) $(LAYOUT_LEFS),$(OUT)/final.def))
@@ -126,6 +134,11 @@ $(OUT)/7_global_route.odb: $(call stamp,global_route)
 
 $(OUT)/8_route.odb: $(call stamp,route)
 	$(OPENROAD) -log $(OUT)/detail_route.log flow/detail_route.tcl
+
+# The top's power grid above M6, rebuilt on the routed database (flow/grid_ldpc_cluster.tcl)
+$(OUT)/8_grid.odb: $(call stamp,grid)
+	openroad -python -exit flow/grid_nets.py $(OUT)/8_route.odb M7 1.5 $(OUT)/grid_nets.txt
+	$(OPENROAD) -log $(OUT)/grid.log flow/grid_$(DESIGN).tcl
 
 $(OUT)/9_eco.odb: $(call stamp,eco)
 	$(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl
@@ -202,7 +215,7 @@ clean:
 	rm -rf $(OUT)
 
 # The bump map's feed points for the top's IR analysis, generated from its power grid
-signoff/ldpc_cluster.bumps.toml: flow/bumps_ldpc_cluster.tcl build/flow/ldpc_cluster/2_pdn.odb
+signoff/ldpc_cluster.bumps.toml: flow/bumps_ldpc_cluster.tcl build/flow/ldpc_cluster/8_grid.odb
 	DESIGN=ldpc_cluster OUT=build/flow/ldpc_cluster BUMPS_OUT=$@ $(OPENROAD) -log build/flow/ldpc_cluster/bumps.log $<
 
 # Sign-off of both levels from a clean checkout: each level to GDS, the engine's views from its

@@ -9,7 +9,8 @@
 set ::env(FLOW_CORNERS) "slow fast"
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/extract.tcl
-open_checkpoint 8_route
+# The routed checkpoint: the route stage's, or the top's grid stage's
+open_checkpoint [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "8_route"}]
 rename_nets_apart
 set ::clock_tree_built 1
 read_constraints

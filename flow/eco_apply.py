@@ -9,7 +9,7 @@ import odb
 
 out = os.environ["OUT"]
 db = odb.dbDatabase.create()
-odb.read_db(db, os.path.join(out, "8_route.odb"))
+odb.read_db(db, os.path.join(out, os.environ.get("ECO_SOURCE", "8_route") + ".odb"))
 block = db.getChip().getBlock()
 
 
