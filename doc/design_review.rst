@@ -40,7 +40,9 @@ Testbench runs are named by their plusargs (``+test=NAME``), and physical checks
      - Bumps 40 um apart per rail, feed points spread over each 16 um pad, M8 and M9 straps at least 1.6 um
        wide, stated as a package requirement in the integration notes.
      - signoff ``ir`` at both levels (run *engine signoff 1*: 0.95% in the engine; run *engine signoff 2*, with
-       M5 straps every 2.7 um: 0.30%, closed in the engine; the top in run *cluster signoff 1*)
+       M5 straps every 2.7 um: 0.30%, closed in the engine; the top in run *cluster signoff 2*: 2.42% and
+       2.82%; run *cluster signoff 4*, with M7 every 1.35 um over the engines and 2.0 um M8/M9 straps every
+       3 um: 1.05% and 1.28%, closed at the top)
    * - R4
      - With a two-flop reset synchronizer, a write in the first cycle after ``fab_rst_n`` ends completes with
        OKAY and changes nothing, and a read returns zero.
@@ -144,7 +146,8 @@ Testbench runs are named by their plusargs (``+test=NAME``), and physical checks
      - The spread is subtracted first. Trunk 200 ps and engine 250 ps, derated, give 59 ps of spread and 41 ps of
        built skew, split as 16 ps for the trunk and 25 ps for the engine (derived in the design specification).
      - flat clock script (run *engine signoff 2*: engine share 411 ps and skew 159 ps, open; run *cluster
-       route 2*: trunk 264.6 to 267.1 ps, open)
+       route 2*: trunk 264.6 to 267.1 ps, open; run *cluster signoff 4*, the routed trunk balanced by the ECO
+       stage: 229.3 to 232.7 ps, skew through both levels 196.2 ps, open)
    * - C4
      - Each of the top's register lines folds back on itself to give its group the engines' latency, and routed
        at the least spacing its segments lie side by side: one segment had 26 fF of coupling in 30 fF. The

@@ -424,6 +424,16 @@ in 273 to 288 ps against 200 ps, within 2 ps of each other. The trunk cannot rea
 farthest engine pin is 450 um from the clock pin, and a repeated line costs about 0.45 ps per um. The flat
 figures of both levels are in the run records.
 
+Routed, the trunk came out faster than the clock-tree stage's M5 estimate and uneven: the engine pins at 199.5
+to 231.3 ps flat at aged SS and the register groups' means at 529 to 603 ps (run *cluster signoff 3*). The ECO
+stage now balances it on the routed extraction (``flow/eco_ldpc_cluster.tcl``): buffers of the early lines take
+slower flavours of the same cell, one swap at a time, the engine lines up to the latest engine pin and the early
+register lines up to the mean of the top's registers. Flat, the engine pins then lie within 2.7 ps of each other
+at 229 to 232 ps (run *cluster route 5*), still over the trunk's 200 ps. The setup repair after it times the paths
+into the engines with 50 ps more uncertainty at their clock pins: the engines' Liberty views leave out the
+derates on the engine's own clock tree and input paths, and flat timing had read one such path 50.9 ps worse
+than the top did with the views.
+
 Timing uses the kit's SS, TT and FF corners with 5% OCV. A grade script, read by every SDC, adds the 4% aging
 derate at SS, sets the maximum transition to 90 ps on data nets and 60 ps on clock nets, and the flow applies the
 clock layer rules. The SRAM views are typical only, so they get 10% and then the aging derate, and every figure
@@ -458,6 +468,14 @@ centre; with that strap segment taken off (``scripts/ir_blocks.py``), the grid a
 1.19% on VDD and 1.56% on VSS, over the top's 1.5% at two engines, and with the engine's own 0.30% at most
 1.87%, within the 2% that the levels share. At about 3 W/mm2 over the engines the top's M7 to M9 grid needs
 more metal, or more bumps, than planned.
+
+The top's grid above M6 is therefore denser over the engines than first planned (grid stage, run *cluster
+route 6*): a macro grid of M7 rails every 1.35 um over each engine, alternating VSS and VDD with the engine's
+centre midway between two, so that the strap node where sign-off draws the engine's current lies 0.675 um from
+a rail of its net; and the M8/M9 mesh at the kit's widest strap, 2.0 um, with the deck's 1.0 um between long
+edges, a rail every 3 um. The bump map is unchanged. Estimated first on the bare grid (run *cluster grid 1*:
+1.06% and 1.28%), the top then dropped 1.05% on VDD and 1.28% on VSS in sign-off (run *cluster signoff 4*), and
+with the engine's own 0.30% at most 1.31% by the project's estimate, within the 2% that the levels share.
 
 Scan
 ----

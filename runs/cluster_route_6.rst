@@ -36,3 +36,7 @@ ECO stage
 With the trunk balance as in run *cluster route 5*: the engine pins at 229.1 to 232.5 ps at aged
 SS (199.6 to 231.3 ps before), regs0 raised by 53.7 ps, 36 swaps in all; the flow's setup +8.1 ps
 with 80 ps of uncertainty at the engine pins, hold +27.8 ps.
+
+.. image:: cluster_route_6.png
+
+The routed sixth layout (the picture shows the signal wiring, not the grid).

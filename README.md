@@ -5,54 +5,60 @@ controller sends it a 1,152-symbol GF(16) codeword when hard decoding fails, wit
 of the 16 values of every symbol. Eight identical engines decode by block-layered Min-Max, each a hardened
 partition with twelve SRAM macros, and a top level hands codewords to free engines, collects tagged results
 and holds the AHB-Lite registers. The design is **not signed off**. Both levels are routed to GDS and every
-`signoff` check has run on each. The engine meets timing and IR drop and misses on clock slew, data slew and its
-mutant draw (run *engine signoff 2*). The top, rebuilt with register clock lines that take their latency from
-buffers instead of folded wire (run *cluster route 4*), now meets setup (+10.8 ps) and hold (+38.0 ps at FF)
-in sign-off and hold in flat timing, and passes DRC (on the windows that sign-off draws), LVS, routing,
-gate-level simulation, crossings and the constraint checks. It misses on data slew (6 pins), on the clock
-skew of its LLR input registers (51.3 ps against 50 ps), on IR drop at the engines (2.42% and 2.82% against
-1.5% on the previous layout, whose grid it shares) and in flat setup at SS (-40.1 ps), where the routed trunk
-reaches one engine 30 ps before another (run *cluster signoff 3*).
+`signoff` check has run on each. The engine (run *engine signoff 3*, SIGNOFF OPEN) meets timing and IR drop
+and misses on clock slew, data slew and its mutant draw, each listed as pending. The top, now with its
+`dec_clk` trunk balanced on the routed extraction and a denser power grid over the engines (run *cluster
+route 6*), passed 25 checks in its main sign-off run and the mutant check in a run of its own (*cluster
+signoff 4*): setup +27.0 ps and hold +34.7 ps in every mode and corner, the clock checks with port skew,
+IR drop (1.05% on VDD and 1.28% on VSS against 1.5%, from 2.42% and 2.82%), DRC (on 864 of 4,316 windows),
+LVS, routing, power, gate-level simulation and the constraint checks. The main run's verdict was SIGNOFF
+FAIL: the IR check failed only on its pending row, which no longer failed and is gone; the record check had
+no recorded row for the top, because no run of the top has been made with `--record`; data slew (6 pins) and
+the levels check (the engine's own open items) are open. Flat timing through both levels meets setup and
+hold in every session (setup +5.2 ps at SS, where it missed by 40.1 ps). Open besides: the clock trees'
+insertion, skew and layer share, and the engine's items above.
 
 ![Engine routed](runs/engine_route_2.png)
 
 The routed engine (run *engine route 2*): five posterior banks in the north row, five message banks in the
 south row, the register files in the central column, and the compute cross between them.
 
-![Top routed](runs/cluster_route_4.png)
+![Top routed](runs/cluster_route_6.png)
 
-The routed top (run *cluster route 4*): the south row of five engines, the north row of three mirrored
+The routed top (run *cluster route 6*): the south row of five engines, the north row of three mirrored
 engines west of the notch, and the spine between them with the dispatch, collection and register logic.
 
 ## Targets and results
 
 Figures are at aged SS (0.63 V, 100 C, 4% aging on top of 5% OCV) and rest on the SRAM macros'
-typical-only views, so every timing figure is an estimate. The engine's figures come from its second full
-sign-off run (run *engine signoff 2*, layout from the flow of commit 750f56b), the top's from run *cluster
-route 4* (flow of commit 824adbd) and the runs of *cluster signoff 3*, its IR drop from *cluster signoff 2*
-(same grid, previous layout), and the bench figure from commit 003ff76.
+typical-only views, so every timing figure is an estimate. The engine's figures come from its third full
+sign-off run (run *engine signoff 3*, layout of run *engine route 2* from the flow of commit 750f56b, which the
+committed flow rebuilds unchanged), the top's from run *cluster route 6* (flow of commit e2c63ec, on the
+routed database of run *cluster route 4*) and the runs of *cluster signoff 4*, and the bench figure from
+commit 003ff76.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine setup, `dec_clk` 1.0 GHz, routed | WNS >= 0 | +5.2 ps | engine signoff 2 |
-| engine hold, routed | WNS >= 0 | +9.1 ps (FF) | engine signoff 2 |
-| top setup, routed | WNS >= 0 | +10.8 ps (SS) | cluster signoff 3 |
-| top hold, routed | WNS >= 0 | +38.0 ps (FF) | cluster signoff 3 |
-| top flat timing, both netlists | WNS >= 0 | setup -40.1 ps (SS, TNS -147 ps), hold +11.2 ps (FF) | cluster signoff 3 |
-| top trunk at the engine pins, aged SS, flat | 200 ps, pins within 16 ps | 199.5 to 231.3 ps | cluster signoff 3 |
-| clock insertion and skew, flat | 600 ps and 100 ps; engine share 250 ps | top 640.1 ps, 221.4 ps; engine alone 416.8 ps, 159.3 ps; share 408.5 ps | cluster signoff 3, engine signoff 2 |
+| engine setup, `dec_clk` 1.0 GHz, routed | WNS >= 0 | +5.2 ps | engine signoff 3 |
+| engine hold, routed | WNS >= 0 | +9.1 ps (FF) | engine signoff 3 |
+| top setup, routed | WNS >= 0 | +27.0 ps (SS) | cluster signoff 4 |
+| top hold, routed | WNS >= 0 | +34.7 ps (FF) | cluster signoff 4 |
+| top flat timing, both netlists | WNS >= 0 | setup +5.2 ps (SS, inside an engine), hold +11.2 ps (FF) | cluster signoff 4 |
+| top trunk at the engine pins, aged SS, flat | 200 ps, pins within 16 ps | 229.3 to 232.7 ps | cluster signoff 4 |
+| clock insertion and skew, flat | 600 ps and 100 ps; engine share 250 ps | top 641.5 ps, 196.2 ps; engine alone 416.8 ps, 159.3 ps; share 408.5 ps | cluster signoff 4, engine signoff 2 |
 | iteration cycles (workload run) | at most 15,000 | 13,869 | bench, +test=workload |
 | engine utilization | 45 to 47% | 45.69% | engine route 2 |
-| SLVT share of placed cells | at most 32% | 12.4% engine, 6.3% top | engine route 2, cluster route 4 |
+| SLVT share of placed cells | at most 32% | 12.4% engine, 6.2% top | engine route 2, cluster route 6 |
 | scan chains | about 1,000 flip-flops | 786 or 787 (engine), 784 and 243 (top) | engine route 2, cluster route 3 |
-| engine cells | plan: 27,000 placed | 52,833 at synthesis, 70,172 placed with taps | engine signoff 2 |
-| clock wire below its layers | at most 5% | 13.09% engine, 9.05% top | engine route 2, cluster route 4 |
-| static IR drop | 2% per rail: 0.5% engine, 1.5% top | 0.30% engine; top 2.42% (VDD) and 2.82% (VSS), by the project's estimate 1.56% at the engines' vias and 1.87% with the engine's own | engine signoff 2, cluster signoff 2 |
-| line and branch coverage | at least 90% | 98.5% and 98.5% | engine signoff 2 |
+| engine cells | plan: 27,000 placed | 52,833 at synthesis, 70,172 placed with taps | engine signoff 3 |
+| clock wire below its layers | at most 5% | 13.09% engine, 9.68% top | engine route 2, cluster route 6 |
+| static IR drop | 2% per rail: 0.5% engine, 1.5% top | 0.30% engine; top 1.05% (VDD) and 1.28% (VSS) | engine signoff 3, cluster signoff 4 |
+| line and branch coverage | at least 90% | 98.5% and 98.6% | engine signoff 3 |
+| mutants caught | 85% of 30, 70% of 20 in control | engine 80% and 85%; top 93.3% and 90% | engine signoff 3, cluster signoff 4 |
 | engine outline | 46% utilization | 152.6 x 230.6 um, 35,187 um2 | engine route 2 |
-| die | goal on die_area_um2 | 345,514 um2 (bounding box 423,345 um2) | cluster route 2 to 4 |
-| DRC | no marker outside the stock rules | engine pass (its draw), top pass (864 of 4,316 windows) | engine signoff 2, cluster signoff 3 |
-| sign-off, both levels | SIGNOFF PASS | engine FAIL (23 passed); top no verdict (split runs; slew, port skew and IR open) | engine signoff 2, cluster signoff 3 |
+| die | goal on die_area_um2 | 345,514 um2 (bounding box 423,345 um2) | cluster route 2 to 6 |
+| DRC | no marker outside the stock rules | engine pass (its draw), top pass (864 of 4,316 windows) | engine signoff 3, cluster signoff 4 |
+| sign-off, both levels | SIGNOFF PASS | engine OPEN (25 passed, every miss pending); top FAIL in the main run (25 passed; IR failed on its stale pending row, record for want of a recorded row; slew and levels open), mutants pass in their own run | engine signoff 3, cluster signoff 4 |
 
 The runs are recorded in [runs/runs.rst](runs/runs.rst). The design is twice the planned size (the design
 specification's Size section gives the counts and their causes).
@@ -62,15 +68,16 @@ specification's Size section gives the counts and their causes).
 Closed: the specification and the reference model, the full RTL of both levels (frozen), the top-level testbench
 (twelve runs, all passing on the RTL), the constraints of both modes, the four-state reset check and the scan
 shift check, coverage (98.5% of lines and branches, part of CI), and both levels routed to GDS with no router
-violation. In the engine's second full sign-off run, timing in every mode and corner, IR drop, routing, DRC (on
+violation. In the engine's third full sign-off run, timing in every mode and corner, IR drop, routing, DRC (on
 the windows that the run draws), LVS, equivalence, power, gate-level simulation, crossings and the constraint
 checks passed, and the project's flat timing of the engine met setup and hold in every session. In the top's
-runs of *cluster signoff 3*, setup and hold in every mode and corner, DRC (on its 864 windows), LVS, routing,
-parasitics, gate-level simulation (24 of 24), crossings, bench, coverage, equivalence, the power grid,
-placement, macros, corners and the constraint checks passed, and flat timing met hold in every session; the top's mutant check passed on the
-same RTL in *cluster signoff 2*. The top's hold between its own register groups (design review C4) is settled:
-its register lines are chains of buffers laid straight from the hub, and the flow's routed hold went from
--19.8 to +26.9 ps. The top's layout check passed 66 of 66 items.
+runs of *cluster signoff 4*, every check passed but electrical, levels and record: setup and hold in every mode and corner, the
+clock checks with port skew (51.3 ps against 50 ps before the trunk balance), IR drop, power, DRC (on 864 of 4,316 windows), LVS,
+routing, parasitics, gate-level simulation (24 of 24), crossings, bench, coverage, mutants, equivalence, the
+power grid, placement, macros, corners and the constraint checks; IR failed only on its stale pending row.
+Flat timing of the top
+meets setup and hold in every session. The top's layout check passed 66 of 66 items. Design review C4 (hold
+between the top's register groups) is settled.
 
 Open, and listed in signoff/pending where the sign-off command judges it:
 
@@ -80,23 +87,11 @@ Open, and listed in signoff/pending where the sign-off command judges it:
   by proof);
 - the engine's clock tree: skew 159 ps flat against 100 ps, its share of insertion 411 ps against 250 ps,
   and 13.1% of its clock wire below M5 against 5%;
-- the top's clock: the routed trunk reaches the engine pins in 199.5 to 231.3 ps flat at aged SS, against its
-  200 ps share and 16 ps of spread (the clock-tree stage had them within 2.4 ps), and insertion through both
-  levels is 640 ps against 600 ps with 221 ps of skew; its LLR input registers arrive 51.3 ps before the port
-  registers' mean, against 50 ps (their register line has the most wire and came out early routed); and
-  9.05% of the top's clock wire above the leaf buffers lies below M6 against 5%, the same 646 um as before
-  over half the wire, now that the folded lines are gone;
-- the top's flat setup: -40.1 ps at SS from `pair_iter_cap` into `u_engine7`, which the routed trunk reaches
-  earliest; the top alone, on the engines' Liberty views, meets it by 10.8 ps;
-- the top's data slew: 6 pins over 90 ps at SS (62 before), on its scan path and scan output ports;
-- the top's IR drop: 2.42% on VDD and 2.82% on VSS against 1.5% on the previous layout, with the same grid and
-  the engines at 107 mW each. Sign-off's solver draws each engine strap's current at one point; the project's
-  estimate (`scripts/ir_blocks.py`), which takes that point's strap segment off, reads the grid at the
-  engines' vias at up to 1.56% on VSS, over the top's 1.5% at two engines, and 1.87% with the engine's own
-  0.30%, within the 2% that the levels share; the top's grid over the engines needs more metal or bumps. The IR check of this layout ran while the engine's report was missing, so it counted no engine
-  power (0.60%, the top's cells alone) and is no verdict; nor is the power check of this layout;
-- the levels check: the engine's full sign-off report must be written again after the RTL change of commit
-  7ecbda4; a run for it was started and stopped to give the top's DRC its cores;
+- the top's clock: the routed trunk reaches the engine pins within 3.4 ps of each other, at 229.3 to
+  232.7 ps flat at aged SS against its 200 ps share, and insertion through both levels is 641.5 ps against
+  600 ps with 196.2 ps of skew; 9.68% of the top's clock wire above the leaf buffers lies below M6 against 5%;
+- the top's data slew: 6 pins over 90 ps at SS, on its scan path and scan output ports (`place18424/A` at
+  121 ps, driven by a BUFx3 over 107 um); the fix needs a larger driver and a new route;
 - three interface cases that the testbench does not reach from the ports;
 - the four-state reset check shows CW_COUNT, FAIL_COUNT and IRQ_STATUS unknown in four-state simulation,
   because the event toggles have no reset by design; `irq` is known while IRQ_ENABLE is clear;
@@ -104,6 +99,23 @@ Open, and listed in signoff/pending where the sign-off command judges it:
   those macro inputs share a register instead of each having its own beside the macro;
 - the first-reset flag of the units' assertions is repeated in six engine modules and `out_collect` (eight
   lines each), so that each block of assertions stands whole under `ifndef SYNTHESIS`.
+
+Weaknesses found on the way, not judged by sign-off:
+
+- the top's mutant check passes (28 of 30, 18 of 20) with four survivors that no test catches yet: a fail
+  event's synchronizer output inverted (`sync_2ff`, `u_events.g_sync[4].u_fail_sync`), the settings
+  crossing's load condition inverted and its `stable_sync` condition inverted (`settings_crossing`, lines 55
+  and 76), and `third_valid && third_side.feed` stuck at 1 in `vn_unit`'s push;
+- the grid stage rebuilds the top's grid on the routed database, and repeats the pdn stage's grid commands
+  for the layers it keeps; the layout was placed and routed with the sparser grid, and the 63 signal nets
+  under the new rails were routed again. Its M9 pins were fixed by a one-off step on this build (run
+  *cluster route 6*); a clean build of the committed stage has not been compared with it. The next full
+  rebuild should move the grid into the pdn stage;
+- the ECO stage's setup repair (`vt_swap`) also swaps cells of one Liberty footprint that are not flavours
+  of one cell (`HB4xp67` hold buffers to `BUFx4`), whose pin shapes differ by a few nm; LVS and routing
+  passed on every layout with such swaps;
+- the top's sign-off ran as two runs, the mutant check apart (*cluster signoff 4*), to keep its memory away
+  from IR and DRC, so there is no single verdict line for the top; `make signoff` runs it as one.
 
 ## RTL freeze
 
@@ -145,9 +157,11 @@ after each:
     make gds DESIGN=ldpc_cluster
     make signoff
 
-The ECO stage swaps cells to other flavours of the same footprint against the extracted routed database, faster
-for setup and slew and slower on the data paths of hold misses, and changes no wire; the final netlist comes
-from it. `make signoff` rebuilds both levels to GDS at a pinned eight threads, runs `signoff` on the engine and then the
+At the top a grid stage between routing and the ECO stage rebuilds the power grid above M6 (denser M7 over the
+engines, the widest M8/M9 mesh) and routes again the signal nets that its new M7 rails cross. The ECO stage
+swaps cells to other cells of the same footprint against the extracted routed database, faster for setup and
+slew and slower on the data paths of hold misses, and changes no wire; at the top it first balances the
+`dec_clk` trunk's lines the same way. The final netlist comes from it. `make signoff` rebuilds both levels to GDS at a pinned eight threads, runs `signoff` on the engine and then the
 top, and ends with the project's own checks (`make checks`): the layout check of each level, the share of
 clock wire below its layers, flat timing with clock insertion and skew through the hierarchy, and the estimate
 of the top's IR drop at the engines from sign-off's own solver files (`scripts/ir_blocks.py`).
