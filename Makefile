@@ -164,11 +164,13 @@ $(OUT)/$(DESIGN).lef $(OUT)/$(DESIGN)_slow.lib &: $(call stamp,abstract)
 $(OUT)/$(DESIGN)_%.lib: $(call stamp,abstract)
 	FLOW_CORNERS=$* ABSTRACT_SOURCE=$(VIEW_SOURCE) $(OPENROAD) -log $(OUT)/abstract_$*.log flow/abstract.tcl
 
-# The top's views of the engine come from the engine's own build.
+# The top's views of the engine come from the engine's own build. The engine's make must not
+# inherit the top's file list, black boxes or ECO source, which would rebuild the engine wrongly.
 ifeq ($(DESIGN),ldpc_cluster)
 .PHONY: engine-views
 engine-views:
-	$(MAKE) abstract DESIGN=ldpc_engine OUT=build/flow/ldpc_engine
+	env -u BLACKBOXES -u RTL_FILES -u ECO_SOURCE $(MAKE) abstract DESIGN=ldpc_engine OUT=build/flow/ldpc_engine \
+		RTL_FILES="$(filter-out $(TOP_RTL),$(ALL_RTL))"
 
 $(ENGINE_VIEWS): engine-views
 	@:
