@@ -39,6 +39,7 @@ cluster signoff 3, split   cluster    signoff  +10.8   0        +38.0      0    
 engine signoff 3           engine     signoff  +5.2    0        +9.1       0     9,051 um2              engine_signoff_3.rst
 cluster route 5, ECO       cluster    eco      +26.1   0        +34.8      0     n/a                    cluster_route_5.rst
 cluster grid 1, estimates  cluster    pdn      n/a     n/a      n/a        n/a   n/a                    cluster_grid_1.rst
-cluster route 6, grid     cluster    eco      +8.1    0        +27.8      0     n/a                    cluster_route_6.rst
-cluster signoff 4, two    cluster    signoff  +27.0   0        +34.7      0     2,864 um2              cluster_signoff_4.rst
+cluster route 6, grid      cluster    eco      +8.1    0        +27.8      0     n/a                    cluster_route_6.rst
+cluster signoff 4, two     cluster    signoff  +27.0   0        +34.7      0     2,864 um2              cluster_signoff_4.rst
+engine signoff 4, rebuilt  engine     signoff  +5.2    0        +9.1       0     9,051 um2              engine_signoff_4.rst
 ========================== ========== ======== ======= ======== ========== ===== ====================== ==========================================

@@ -5,7 +5,8 @@ controller sends it a 1,152-symbol GF(16) codeword when hard decoding fails, wit
 of the 16 values of every symbol. Eight identical engines decode by block-layered Min-Max, each a hardened
 partition with twelve SRAM macros, and a top level hands codewords to free engines, collects tagged results
 and holds the AHB-Lite registers. The design is **not signed off**. Both levels are routed to GDS and every
-`signoff` check has run on each. The engine (run *engine signoff 3*, SIGNOFF OPEN) meets timing and IR drop
+`signoff` check has run on each. The engine (run *engine signoff 4*, rebuilt from an empty build folder on a
+new machine and equal to run *engine signoff 3* in every figure, SIGNOFF OPEN) meets timing and IR drop
 and misses on clock slew, data slew and its mutant draw, each listed as pending. The top, now with its
 `dec_clk` trunk balanced on the routed extraction and a denser power grid over the engines (run *cluster
 route 6*), passed 25 checks in its main sign-off run and the mutant check in a run of its own (*cluster
@@ -33,7 +34,8 @@ engines west of the notch, and the spine between them with the dispatch, collect
 Figures are at aged SS (0.63 V, 100 C, 4% aging on top of 5% OCV) and rest on the SRAM macros'
 typical-only views, so every timing figure is an estimate. The engine's figures come from its third full
 sign-off run (run *engine signoff 3*, layout of run *engine route 2* from the flow of commit 750f56b, which the
-committed flow rebuilds unchanged), the top's from run *cluster route 6* (flow of commit e2c63ec, on the
+committed flow rebuilds unchanged: run *engine signoff 4*, from the flow of commit 6402bd4 on a clean machine, repeated
+every figure), the top's from run *cluster route 6* (flow of commit e2c63ec, on the
 routed database of run *cluster route 4*) and the runs of *cluster signoff 4*, and the bench figure from
 commit 003ff76.
 
