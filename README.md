@@ -19,6 +19,13 @@ the levels check (the engine's own open items) are open. Flat timing through bot
 hold in every session (setup +5.2 ps at SS, where it missed by 40.1 ps). Open besides: the clock trees'
 insertion, skew and layer share, and the engine's items above.
 
+On a clean machine the committed flow rebuilt the engine exactly (run *engine signoff 4*) and the top in
+one pass from its floorplan (run *cluster route 7*: routed clean, 340,448 um of wire against 340,426 um in
+route 6, the same trunk balance, layout check 66 of 66, clock wire below M6 9.73%). The top's figures below
+are still those of *cluster signoff 4* on route 6: the sign-off of route 7 with `--record` had passed
+lock, design, bench, gatesim, coverage, grid, crossings, power, parasitics, timing, clocks (16 of 16), IR and
+LVS, with electrical open, and was in its DRC windows at this commit.
+
 ![Engine routed](runs/engine_route_2.png)
 
 The routed engine (run *engine route 2*): five posterior banks in the north row, five message banks in the
