@@ -22,9 +22,10 @@ insertion, skew and layer share, and the engine's items above.
 On a clean machine the committed flow rebuilt the engine exactly (run *engine signoff 4*) and the top in
 one pass from its floorplan (run *cluster route 7*: routed clean, 340,448 um of wire against 340,426 um in
 route 6, the same trunk balance, layout check 66 of 66, clock wire below M6 9.73%). The top's figures below
-are still those of *cluster signoff 4* on route 6: the sign-off of route 7 with `--record` had passed
-lock, design, bench, gatesim, coverage, grid, crossings, power, parasitics, timing, clocks (16 of 16), IR and
-LVS, with electrical open, and was in its DRC windows at this commit.
+are still those of *cluster signoff 4* on route 6. The sign-off of route 7 with `--record`, every check but
+mutants (run *cluster signoff 5*), ended SIGNOFF PARTIAL with 26 checks passed and none failed (DRC on its 864
+windows, LVS, IR, timing, clocks 16 of 16), electrical and levels open on their pending rows, and wrote the
+top's row in runs/signoff.csv (setup +26.3 ps, hold +34.7 ps, 864.2 mW).
 
 ![Engine routed](runs/engine_route_2.png)
 
