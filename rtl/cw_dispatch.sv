@@ -127,6 +127,18 @@ module cw_dispatch (
 
     assign engine_busy = busy;
 
+    // The cap is taken from the same settings word as the candidate, a cycle before the first
+    // symbol, so a codeword never pairs one word's enables with the next word's cap.
+    logic [5:0] candidate_iter_cap;
+
+    always_ff @(posedge dec_clk) begin
+        if (reset) begin
+            candidate_iter_cap <= 6'd15;
+        end else begin
+            candidate_iter_cap <= iter_cap;
+        end
+    end
+
     // west edge stage
     logic [7:0]  west_valid;
     logic [95:0] west_data;
@@ -143,7 +155,7 @@ module cw_dispatch (
             west_allowed <= 8'hFF;
         end else begin
             west_valid <= (llr_valid & dec_rst_n) ? send_if_valid : 8'h00;
-            west_iter_cap <= iter_cap;
+            west_iter_cap <= candidate_iter_cap;
             west_allowed <= {8{cluster_enable}} & engine_enable;
         end
     end

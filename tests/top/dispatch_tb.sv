@@ -144,6 +144,9 @@ module dispatch_tb;
     // llr_ready stays low in every cycle with dec_rst_n low and up to the second edge after release
     int high_edges = 0;
 
+    // The cap goes with the settings that chose the engine, a cycle before the first symbol
+    logic [5:0] choice_iter_cap = 6'd15;
+
     always @(posedge dec_clk) begin
         cycle <= cycle + 1;
         if (!dec_rst_n && llr_ready)
@@ -156,7 +159,7 @@ module dispatch_tb;
                 codeword_t entry;
                 int lowest;
                 entry.tag = llr_tag;
-                entry.cap = iter_cap;
+                entry.cap = choice_iter_cap;
                 entry.engine = -1;
                 entry.lowest_free = surely_free();
                 entry.forgotten = 1'b0;
@@ -168,6 +171,7 @@ module dispatch_tb;
             if (llr_last)
                 open_codeword = -1;
         end
+        choice_iter_cap = iter_cap;
     end
 
     // A first symbol must get in while an engine has been free for the whole window.
