@@ -137,8 +137,13 @@ bench simulates them around the top's netlist and they fired in the first cycle 
 resynthesis. With it the engine's gate-level runs, RTL checks and bench passed again and its mutant draw was
 unchanged (24 of 30); the top's bench (16 items), coverage, mutant and gate-level checks (24 of 24) passed.
 The second commit put each unit's first-reset flag in one `ifndef SYNTHESIS` block with its assertions, which
-sign-off's design check requires. From here an RTL change
-needs a reason from a report, a review finding or a failing test.
+sign-off's design check requires. A second change, at commit 11213ea, has a failing test as its reason: a
+probe of the top's bench found that the first codeword after a `fab_rst_n` release could pair the previous
+CTRL enables (which chose the engine) with the reset ITER_CAP at one `dec_clk` offset of its first symbol,
+because `cw_dispatch` chose the engine from the settings a cycle before the first symbol and sampled the cap
+at the first symbol's edge. The cap now comes from the choosing cycle, as the interface's one-word settings
+copy requires, and the dispatch unit bench, which fails on the previous RTL, checks it. From here an RTL
+change needs a reason from a report, a review finding or a failing test.
 
 ## Tools
 
