@@ -18,6 +18,7 @@ module ldpc_cluster_tb;
     //   C2              fab_reset (cap 16 to its reset value 15, every bit changing)
     //   round-robin     backpressure (exact order of eight results held back, then the next)
     //   both resets     settings (dec_rst_n ending while fab_rst_n is low)
+    //   one word        fab_reset (engine and cap of the first codeword at 14 offsets after a release)
 
     localparam int SYMBOLS = 1152;
     localparam int BEATS = 72;
@@ -349,6 +350,8 @@ module ldpc_cluster_tb;
         longint first_cycle;
         longint last_cycle;
         bit loaded;
+        int engine;
+        int word_cap;
     } expect_t;
 
     expect_t pending [int];
@@ -465,6 +468,8 @@ module ldpc_cluster_tb;
         entry.first_cycle = dec_cycle;
         entry.last_cycle = 0;
         entry.loaded = 1'b0;
+        entry.engine = -1;
+        entry.word_cap = -1;
         if (!entry.framing && send_position != 0)
             fail("a reset left exactly 1,152 symbols of a long codeword; the bench cannot predict that result");
         // An engine is free once the collector holds the last beat of its
@@ -618,6 +623,14 @@ module ldpc_cluster_tb;
             fail($sformatf("tag %02h (codeword %0d%s): status %02h, expected%s", out_tag, entry.index,
                            entry.framing ? ", framing" : "", out_status, allowed));
             result_source = outcome(entry.index, entry.framing, int'(entry.caps[0]), status);
+        end
+
+        // A run that knows which settings word chose the engine wants that word's cap.
+        if (entry.word_cap >= 0) begin
+            void'(outcome(entry.index, entry.framing, entry.word_cap, status));
+            if (out_status != status)
+                fail($sformatf("tag %02h: status %02h, expected %02h at cap %0d of the word that chose engine %0d",
+                               out_tag, out_status, status, entry.word_cap, entry.engine));
         end
 
         if (!entry.framing && out_status[5:0] != 0) begin

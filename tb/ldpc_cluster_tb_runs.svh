@@ -496,6 +496,111 @@
     // ------------------------------------------------------------------
     // fab_rst_n alone while engines decode
 
+    // The first codeword after a release, taken a given number of dec_clk
+    // cycles after it. Before the reset only the highest free engine is
+    // enabled, with cap 1, and the reset values enable every engine with cap
+    // 15. The engine that takes the codeword shows which settings word chose
+    // it, and a codeword that needs two iterations shows which cap it ran.
+    string trial_words = "";
+
+    task automatic fab_reset_trial(int offset);
+        logic [31:0] data;
+        logic [7:0] busy_before;
+        logic [7:0] taken;
+        int lowest;
+        int highest;
+        int tag;
+        int started;
+        int polls;
+        real phase;
+
+        // free engines
+        ahb_read(ADDR_STATUS, data);
+        busy_before = data[7:0];
+        lowest = -1;
+        highest = -1;
+        for (int engine = 7; engine >= 0; engine--)
+            if (!busy_before[engine]) begin
+                lowest = engine;
+                if (highest < 0)
+                    highest = engine;
+            end
+        if (lowest == highest) begin
+            fail($sformatf("STATUS reads %02h before a trial, which needs two free engines", busy_before));
+            return;
+        end
+
+        ahb_write(ADDR_ITER_CAP, 32'd1);
+        set_ctrl(32'h0000_0001 | (32'h0000_0100 << highest));
+
+        // first symbol held back over the reset
+        started = codewords_started;
+        send_hold_at = 0;
+        send_codeword(two_iteration_codeword(offset));
+        tag = send_queue[$].tag;
+        while (!(send_active && sending.tag == tag))
+            dec_step();
+        fab_reset_start();
+        fab_wait(3);
+
+        // The release falls 0.3 to 0.7 ns into a dec_clk cycle. That keeps the
+        // fab_clk rising edges of the crossing at least 40 ps from any dec_clk
+        // rising edge, so the reset values reach dec_clk at the same edge in
+        // every trial, and one offset sends the first symbol in the cycle after it.
+        do begin
+            fab_step();
+            phase = $realtime - dec_period * $floor($realtime / dec_period);
+        end while (phase < 0.3 * dec_period || phase >= 0.7 * dec_period);
+        fab_reset_release();
+
+        dec_wait(offset);
+        #(SETTLE);
+        send_hold_at = -1;
+        while (codewords_started == started)
+            dec_step();
+
+        // the engine, from STATUS
+        polls = 0;
+        do begin
+            ahb_read(ADDR_STATUS, data);
+            taken = data[7:0] & ~busy_before;
+            polls++;
+        end while (taken == 8'h00 && polls < 10);
+        if (!pending.exists(tag)) begin
+            fail($sformatf("no open result for tag %02h after its first symbol", tag));
+        end
+        else if (taken == 8'h01 << highest) begin
+            pending[tag].engine = highest;
+            pending[tag].word_cap = 1;
+            trial_words = {trial_words, "o"};
+        end
+        else if (taken == 8'h01 << lowest) begin
+            pending[tag].engine = lowest;
+            pending[tag].word_cap = CAP_RESET;
+            trial_words = {trial_words, "r"};
+        end
+        else begin
+            fail($sformatf("first codeword %0d cycles after fab_rst_n: STATUS %02h after %02h, expected engine %0d or %0d",
+                           offset, data[7:0], busy_before, highest, lowest));
+        end
+    endtask
+
+    // Seven trials at a time, on free engines. A batch takes under 9 us and no
+    // decode in it ends within 13 us of its first symbol, so no event falls near
+    // a release, where it may or may not be counted.
+    task automatic fab_reset_sweep();
+        for (int offset = 0; offset < 14; offset++) begin
+            if (offset % 7 == 0) begin
+                wait_results(80_000, "trials before the next batch");
+                expect_busy(8'h00, "every engine idle before a batch of trials");
+            end
+            fab_reset_trial(offset);
+        end
+        wait_results(80_000, "first codewords after fab_rst_n");
+        check_counters("after the first codewords after fab_rst_n");
+        $display("fab_reset: settings word per offset, o old and r reset values: %s", trial_words);
+    endtask
+
     task automatic run_fab_reset();
         int heavy;
 
@@ -602,6 +707,9 @@
         wait_results(60_000, "decode at the cap written after fab_rst_n");
         check_counters("at the end");
         check_irq(2'b11, "at the end");
+
+        // first codeword after a release, at offsets of 0 to 13 dec_clk cycles
+        fab_reset_sweep();
     endtask
 
     // ------------------------------------------------------------------
