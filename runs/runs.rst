@@ -44,4 +44,5 @@ cluster signoff 4, two     cluster    signoff  +27.0   0        +34.7      0    
 engine signoff 4, rebuilt  engine     signoff  +5.2    0        +9.1       0     9,051 um2              engine_signoff_4.rst
 cluster route 7, rebuilt   cluster    eco      +6.9    0        +27.8      0     n/a                    cluster_route_7.rst
 cluster signoff 5, record  cluster    signoff  +26.3   0        +34.7      0     2,864 um2              cluster_signoff_5.rst
+engine signoff 5, rebuilt  engine     signoff  +5.2    0        +9.1       0     9,051 um2              engine_signoff_5.rst
 ========================== ========== ======== ======= ======== ========== ===== ====================== ==========================================
