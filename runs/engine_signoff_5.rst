@@ -29,7 +29,8 @@ record       pass     17 of 17 figures equal runs/signoff.csv
 ============ ======== ===========================================================================
 
 The mutant check's equivalence proof ran this time (4.4 GB) and decided none of the six survivors
-equivalent: three differ at the engine's own ports within two cycles (``llr_valid_q`` without reset, extra
-reads of the backward store, a constant in that store's reset write) and three were undecided at the
-solver's conflict limit. The first three show only with stimulus that the cluster never gives the engine,
-such as an ``llr_valid`` during reset, so the top's bench cannot reach them.
+equivalent. For three it found a difference within two cycles (``llr_valid_q`` without reset, extra reads
+of the backward store, a constant in that store's reset write); the proof cuts the memories out, so a
+difference at a memory's pins counts there, and which outputs differed was not read. The other three were
+undecided at the solver's conflict limit. The first needs an ``llr_valid`` during reset, which the
+cluster's dispatch never drives, so the top's bench cannot reach it.
