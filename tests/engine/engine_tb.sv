@@ -7,7 +7,7 @@ module engine_tb;
 
     parameter int MIN_LAYER_GAP = 0;
 
-    localparam int CODEWORDS = 28;
+    localparam int CODEWORDS = 31;
     localparam int BEATS = SYMBOLS / 16;
 
     logic        dec_clk = 1'b0;
@@ -72,8 +72,8 @@ module engine_tb;
     int cap = 15;
     int ready_percent = 100;
     int first = 0;
-    // The last four words never converge and are meant for caps 0 to 2 only.
-    int count = CODEWORDS - 4;
+    // The last seven words never converge and are meant for caps 0 to 2 only.
+    int count = CODEWORDS - 7;
     bit trace = 0;
     bit framing = 0;
     bit disabled = 0;
