@@ -92,9 +92,9 @@ between the top's register groups) is settled.
 Open, and listed in signoff/pending where the sign-off command judges it:
 
 - the engine: clock slew (76 ps at TT against 60 ps on 15 pins), data slew (75 pins at SS, the worst the
-  scan outputs that stitching added after the ports were buffered), and its own mutant draw (24 of 30 against
-  85%; the six survivors change no port of the cluster in any run, and are held equivalent by reasoning, not
-  by proof);
+  scan outputs that stitching added after the ports were buffered), and its own mutant draw (25 of 30 against
+  85% with the engine-level bench, 24 with the cluster's bench alone; reasoning from the RTL, not a proof,
+  finds none of the five survivors visible at an engine port, and the sign-off's proof decides none of them);
 - the engine's clock tree: skew 159 ps flat against 100 ps, its share of insertion 411 ps against 250 ps,
   and 13.1% of its clock wire below M5 against 5%;
 - the top's clock: the routed trunk reaches the engine pins within 3.4 ps of each other, at 229.3 to
@@ -112,10 +112,21 @@ Open, and listed in signoff/pending where the sign-off command judges it:
 
 Weaknesses found on the way, not judged by sign-off:
 
-- the top's mutant check passes (28 of 30, 18 of 20) with four survivors that no test catches yet: a fail
-  event's synchronizer output inverted (`sync_2ff`, `u_events.g_sync[4].u_fail_sync`), the settings
-  crossing's load condition inverted and its `stable_sync` condition inverted (`settings_crossing`, lines 55
-  and 76), and `third_valid && third_side.feed` stuck at 1 in `vn_unit`'s push;
+- the top's mutant check passes (28 of 30, 19 of 20, run *cluster signoff 6*) with three survivors that no
+  test catches: a fail event's synchronizer output inverted (`sync_2ff`, `u_events.g_sync[4].u_fail_sync`),
+  the settings crossing's load condition inverted (`settings_crossing`, line 55), and `third_valid &&
+  third_side.feed` stuck at 1 in `vn_unit`'s push. Reasoning from the RTL, not a proof, finds none of them
+  visible at a port after reset. The event crossing's level register follows the inverted output on every
+  edge, so the XOR that makes the event is unchanged. The held word differs only from one `fab_clk` edge
+  after `stable` falls until the LOAD edge, and the `dec_clk` side copies only while `stable` was high two
+  `dec_clk` edges before, which holds because two `dec_clk` periods are shorter than one `fab_clk` period.
+  The push condition arises only after a reset cuts a feed in flight, while the datapath clock is gated off.
+  The sign-off's own equivalence proof was stopped by the machine's memory (Yosys killed near 30 GB);
+- a setting write followed within two or three `fab_clk` cycles by `fab_rst_n` can be lost on the `dec_clk`
+  side: in a probe of the bench, a codeword taken during that reset, more than 20 ns after the write, ran
+  with the previous cap. The interface specification says that the `dec_clk` side keeps its last copy during
+  a `fab_clk` reset and that a write applies within 20 ns, and the two disagree in this window, which the
+  bench does not exercise;
 - the grid stage rebuilds the top's grid on the routed database, and repeats the pdn stage's grid commands
   for the layers it keeps; the layout was placed and routed with the sparser grid, and the 63 signal nets
   under the new rails were routed again. Its M9 pins were fixed by a one-off step on this build (run
