@@ -40,7 +40,7 @@ OPENROAD = openroad -exit -no_splash -threads $(FLOW_THREADS)
 CONSTRAINTS = constraints/grade.tcl constraints/$(DESIGN).sdc
 SESSION = flow/kit.tcl flow/open.tcl flow/levels.tcl
 
-.PHONY: synth floorplan pdn scan global place report cts global_route route grid eco final gds route_report check abstract ci ci-function ci-layout ci-flow clean
+.PHONY: synth floorplan pdn scan global place report cts global_route route grid eco eco_slew final gds route_report check abstract ci ci-function ci-layout ci-flow clean
 
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/1_floorplan.odb
@@ -143,6 +143,14 @@ $(OUT)/8_grid.odb: $(call stamp,grid)
 $(OUT)/9_eco.odb: $(call stamp,eco)
 	$(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl
 	OUT=$(OUT) openroad -python -exit flow/eco_apply.py
+
+# Slew repair by buffers on the routed database, with only the changed nets routed again. It is not
+# yet part of the chain: its detailed route has not been run to the end (it needs about 22 GB).
+eco_slew: $(OUT)/9_slew.odb
+$(eval $(call stamp_rule,eco_slew,flow/eco_slew.tcl flow/extract.tcl $(CONSTRAINTS) $(SESSION),$(OUT)/9_eco.odb))
+
+$(OUT)/9_slew.odb: $(call stamp,eco_slew)
+	$(OPENROAD) -log $(OUT)/eco_slew.log flow/eco_slew.tcl
 
 $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v &: $(call stamp,final)
 	$(OPENROAD) -log $(OUT)/final.log flow/final.tcl
