@@ -42,7 +42,7 @@ Testbench runs are named by their plusargs (``+test=NAME``), and physical checks
      - signoff ``ir`` at both levels (run *engine signoff 1*: 0.95% in the engine; run *engine signoff 2*, with
        M5 straps every 2.7 um: 0.30%, closed in the engine; the top in run *cluster signoff 2*: 2.42% and
        2.82%; run *cluster signoff 4*, with M7 every 1.35 um over the engines and 2.0 um M8/M9 straps every
-       3 um: 1.05% and 1.28%, closed at the top)
+       3 um: 1.05% and 1.28%, closed at the top, and the same in run *cluster signoff 6*)
    * - R4
      - With a two-flop reset synchronizer, a write in the first cycle after ``fab_rst_n`` ends completes with
        OKAY and changes nothing, and a read returns zero.
@@ -147,7 +147,8 @@ Testbench runs are named by their plusargs (``+test=NAME``), and physical checks
        built skew, split as 16 ps for the trunk and 25 ps for the engine (derived in the design specification).
      - flat clock script (run *engine signoff 2*: engine share 411 ps and skew 159 ps, open; run *cluster
        route 2*: trunk 264.6 to 267.1 ps, open; run *cluster signoff 4*, the routed trunk balanced by the ECO
-       stage: 229.3 to 232.7 ps, skew through both levels 196.2 ps, open)
+       stage: 229.3 to 232.7 ps, skew through both levels 196.2 ps, open; run *cluster signoff 6*: 227.3 to
+       230.5 ps, skew 195.8 ps, open)
    * - C4
      - Each of the top's register lines folds back on itself to give its group the engines' latency, and routed
        at the least spacing its segments lie side by side: one segment had 26 fF of coupling in 30 fF. The
