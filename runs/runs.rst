@@ -48,4 +48,5 @@ engine signoff 5, rebuilt  engine     signoff  +5.2    0        +9.1       0    
 cluster route 8, dispatch  cluster    eco      +6.6    0        +32.3      0     n/a                    cluster_route_8.rst
 engine eco 2, slew trial   engine     eco      +5.0    0        +27.8      n/a   n/a                    engine_eco_2.rst
 cluster signoff 6, two     cluster    signoff  +7.9    0        +35.8      0     2,871 um2              cluster_signoff_6.rst
+engine signoff 6, mutants  engine     signoff  n/a     n/a      n/a        n/a   n/a                    engine_signoff_6.rst
 ========================== ========== ======== ======= ======== ========== ===== ====================== ==========================================

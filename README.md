@@ -54,7 +54,7 @@ folder), the top's from run *cluster route 8* and the runs of *cluster signoff 6
 | clock wire below its layers | at most 5% | 13.09% engine, 13.81% top | engine route 2, cluster route 8 |
 | static IR drop | 2% per rail: 0.5% engine, 1.5% top | 0.30% engine; top 1.05% (VDD) and 1.28% (VSS) | engine signoff 5, cluster signoff 6 |
 | line and branch coverage | at least 90% | 98.5% and 98.6% | engine signoff 5 |
-| mutants caught | 85% of 30, 70% of 20 in control | engine 83.3% and 90% with its own bench (80% and 85% without); top 93.3% and 95% | engine signoff 5, cluster signoff 6 |
+| mutants caught | 85% of 30, 70% of 20 in control | engine 83.3% and 90% with its own bench (80% and 85% without); top 93.3% and 95% | engine signoff 6 and 5, cluster signoff 6 |
 | engine outline | 46% utilization | 152.6 x 230.6 um, 35,187 um2 | engine route 2 |
 | die | goal on die_area_um2 | 345,514 um2 (bounding box 423,345 um2) | cluster route 2 to 8 |
 | DRC | no marker outside the stock rules | engine pass (its draw), top pass (864 of 4,316 windows) | engine signoff 5, cluster signoff 6 |
