@@ -145,7 +145,7 @@ $(OUT)/9_eco.odb: $(call stamp,eco)
 	OUT=$(OUT) openroad -python -exit flow/eco_apply.py
 
 # Slew repair by buffers on the routed database, with only the changed nets routed again. It is not
-# yet part of the chain: its detailed route has not been run to the end (it needs about 22 GB).
+# yet part of the chain: its detailed route stops on connectivity breaks in the kept wiring.
 eco_slew: $(OUT)/9_slew.odb
 $(eval $(call stamp_rule,eco_slew,flow/eco_slew.tcl flow/extract.tcl $(CONSTRAINTS) $(SESSION),$(OUT)/9_eco.odb))
 

@@ -33,5 +33,13 @@ nets lost their wires. It took about 10 minutes and 4.3 GB to the detailed route
 The detailed route was not finished. Its first passes cover the whole die even with 175 nets to route,
 and every trial passed 12 GB within the first pass and was stopped (4 and 2 threads, larger clips, a third
 of the nets hidden); the full route of the engine peaks near 22 GB. Router violations, routed wire, routed
-slew and timing are therefore not measured, and the stage's retry on DRT-1231 has never run. The stage is
-not part of the chain; the next step is to run it to the end with about 22 GB free.
+slew and timing are therefore not measured, and the stage's retry on DRT-1231 has never run. 
+
+A full run of the stage at eight threads, with the machine otherwise idle (44 GB free), repeated the repair
+figures above exactly and then stopped at the start of the detailed route, before its first pass::
+
+    Error: checkConnectivity break, net llr_data[0]
+
+The router's connectivity check found breaks in the kept wiring of 9,845 nets (the first ``_00016_``), far
+more than the 175 nets whose wires the stage removed, so the routed database as the stage hands it over is
+not one the router accepts. The cause has not been found. The stage is not part of the chain.

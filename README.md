@@ -16,8 +16,7 @@ and the constraint checks. Its verdict was SIGNOFF PARTIAL, since the mutants ra
 and the levels check (the engine's own open items) are open on their pending rows. Flat timing through both
 levels meets setup and hold in every session (setup +5.2 ps at SS, inside an engine). Open besides: the clock
 trees' insertion, skew and layer share, and the engine's items above. A slew repair stage by buffers clears
-every slew miss of the engine before routing (run *engine eco 2*), but its detailed route has not yet been
-run to the end.
+every slew miss of the engine before routing (run *engine eco 2*), but its detailed route does not yet run.
 
 ![Engine routed](runs/engine_route_2.png)
 
@@ -132,8 +131,9 @@ Weaknesses found on the way, not judged by sign-off:
   from IR and DRC, so there is no single verdict line for the top; `make signoff` runs it as one. The mutant
   check's equivalence proof needs more than 30 GB at the top and was stopped by the machine's memory, so its
   survivors were not tried for equivalence;
-- the slew repair stage (`make eco_slew`, run *engine eco 2*) is not part of the chain: its detailed route
-  passed 12 GB in its first pass in every trial and was stopped, so its routed results are not known;
+- the slew repair stage (`make eco_slew`, run *engine eco 2*) is not part of the chain: with memory to
+  spare its detailed route stopped at its start on connectivity breaks in the kept wiring of 9,845 nets, a
+  cause not yet found, so its routed results are not known;
 - the engine testbench under tests/engine read 28 vector words while the vectors held 31, and failed from
   commit 003ff76 until this was found and fixed; no check ran it in that time.
 
