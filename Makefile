@@ -9,12 +9,8 @@ FLOW_MODE ?= flow
 PLACE_TIMING_DRIVEN ?= 1
 VIEW_SOURCE ?= final
 FINAL_SOURCE ?= 9_eco
-# The engine's flavour swaps follow its post-route repair stage (9_slew); the top's follow its route.
-ifeq ($(DESIGN),ldpc_engine)
+# The flavour swaps of both levels follow the post-route repair stage (9_slew).
 ECO_SOURCE ?= 9_slew
-else
-ECO_SOURCE ?= 8_route
-endif
 export DESIGN OUT FLOW_THREADS FLOW_MODE PLACE_TIMING_DRIVEN FINAL_SOURCE ECO_SOURCE
 
 PACKAGE := rtl/ldpc_code_pkg.sv

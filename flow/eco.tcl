@@ -80,9 +80,20 @@ proc slew_violators {} {
     return $pins
 }
 
+# A port's own slew is set by the cell that drives its net (scan_out[55] at 91.0 ps in run cluster
+# eco 2, driven by a BUFx5 of the L flavour).
 proc pin_driver {pin} {
     set slash [string last / $pin]
     if {$slash < 0} {
+        set port [[ord::get_db_block] findBTerm $pin]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            error "eco: no port $pin"
+        }
+        foreach other [[$port getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                return [$other getInst]
+            }
+        }
         return ""
     }
     set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]

@@ -65,4 +65,5 @@ cluster eco 1, post-route  cluster    route    +4.9    0        +20.1      0    
 engine signoff 9           engine     signoff  +6.1    0        +8.2       0     9,649 um2 (48.65%)     engine_signoff_9.rst
 release 1, make signoff    both       signoff  n/a     n/a      n/a        n/a   n/a                    release_1.rst
 cluster route 10, by hand  cluster    signoff  +16.4   0        +17.9      0     n/a                    cluster_route_10.rst
+cluster eco 2, post-route  cluster    signoff  +14.0   0        +17.9      0     n/a                    cluster_eco_2.rst
 ========================== ========== ======== ======= ======== ========== ===== ====================== ==========================================
