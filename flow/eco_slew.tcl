@@ -148,7 +148,10 @@ global_route -start_incremental -allow_congestion
 est::set_parasitics_src placement
 
 # Repair, in rounds
-# A net goes to the repair when one of its pins comes within 5 ps of a limit. Clock nets take
+# A net goes to the repair when one of its pins comes within 15 ps of the data slew limit at any
+# corner, or a clock sink within 5 ps of the clock slew limit at typical. With 5 ps on data too,
+# the full route after the repair took three pins of one 26-sink net that the repair had left
+# alone to 91.1 ps at FF (run engine signoff 9). Clock nets take
 # SLVT buffers only, like the tree, and a margin of 40%, since their limit is judged at typical
 # and the repair reads the slow corner. Data nets take repeaters every 50 um, for the scan outputs
 # that were left driven across the engine's height. The resizer judges a net on its own estimate
@@ -160,7 +163,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set clock_nets {}
     set data_nets {}
     foreach corner {slow typical fast} {
-        foreach {name slew} [slow_pins $corner [expr {$data_slew_limit - 5.0}]] {
+        foreach {name slew} [slow_pins $corner [expr {$data_slew_limit - 15.0}]] {
             set net [named_net $name]
             if {[sta::is_clock [named_pin $name]]} {
                 dict set clock_nets [get_full_name $net] $net

@@ -66,4 +66,5 @@ engine signoff 9           engine     signoff  +6.1    0        +8.2       0    
 release 1, make signoff    both       signoff  n/a     n/a      n/a        n/a   n/a                    release_1.rst
 cluster route 10, by hand  cluster    signoff  +16.4   0        +17.9      0     n/a                    cluster_route_10.rst
 cluster eco 2, post-route  cluster    signoff  +14.0   0        +17.9      0     n/a                    cluster_eco_2.rst
+engine eco 4, margin       engine     signoff  +5.4    0        +7.1       0     n/a                    engine_eco_4.rst
 ========================== ========== ======== ======= ======== ========== ===== ====================== ==========================================
