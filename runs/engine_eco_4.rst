@@ -24,7 +24,7 @@ hold, worst                                 +8.2 ps                    +7.1 ps
 clock checks                                10 of 10                   10 of 10
 =========================================== ========================== ==========================
 
-The stage took 48 minutes (30 before). Electrical failed only because the pending slew row had nothing left
+The stage took 48 minutes at six threads (about 30 at eight threads before). Electrical failed only because the pending slew row had nothing left
 under it. The margin is in the chain from the commit after the release run. Not run on this layout:
 routing, DRC, LVS, IR, power, the layout check, the clock-layer share and flat timing; the 395 added cells
 raise the utilization, whose figure was not measured here.
