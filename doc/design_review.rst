@@ -35,7 +35,7 @@ Testbench runs are named by their plusargs (``+test=NAME``), and physical checks
      - cell counts at first synthesis and after placement, utilization script (run *engine route 1*: 51.2%;
        run *engine route 2*, with the cells grown by 1.29: 45.69%; run *engine signoff 9*, with each bank's
        registers kept and the outline held at its size of RTL freeze by the die area goal: 73,368 placed cells
-       and 48.65%, open)
+       and 48.65%, the same in run *release 2*, open)
    * - R3
      - At 1.8 W/mm2 with each rail's bumps 50 um apart, the top's drop scales to 1.8% to 3.7% against its 1.5%
        share.
@@ -46,7 +46,7 @@ Testbench runs are named by their plusargs (``+test=NAME``), and physical checks
        M5 straps every 2.7 um: 0.30%, closed in the engine; the top in run *cluster signoff 2*: 2.42% and
        2.82%; run *cluster signoff 4*, with M7 every 1.35 um over the engines and 2.0 um M8/M9 straps every
        3 um: 1.05% and 1.28%, closed at the top, and the same in run *cluster signoff 6*; run *engine signoff
-       9*: 0.36%)
+       9*: 0.36%; run *release 2*: 0.36% in the engine, 1.12% and 1.36% at the top)
    * - R4
      - With a two-flop reset synchronizer, a write in the first cycle after ``fab_rst_n`` ends completes with
        OKAY and changes nothing, and a read returns zero.
@@ -219,4 +219,5 @@ Testbench runs are named by their plusargs (``+test=NAME``), and physical checks
        after the tree and 45 ps at global route had narrowed the miss from -44.4 ps, and a spacing rule on
        the trunk's nets had stopped global routing with overflow.
      - the top's slack check (run *cluster signoff 3*; run *cluster route 10*, the top on the fourth engine
-       layout: hold +17.9 ps at FF in sign-off's timing checks, closed)
+       layout: hold +17.9 ps at FF in sign-off's timing checks; run *release 2*, the top rebuilt by ``make
+       signoff``: hold +18.0 ps, closed)

@@ -7,12 +7,12 @@ it is closed at the aged slow corner. The ports and what is seen at them are spe
 specification, and the sizes and budgets are derived in the design specification. These notes give what the
 chip needs beyond those two documents.
 
-The design is not signed off. The engine's last sign-off (run *engine signoff 9*) ended SIGNOFF OPEN with no
-failed check, and the top's last full sign-off (run *cluster signoff 6*) SIGNOFF PARTIAL, with every miss listed
-under open items below. The top has not yet been rebuilt on that engine (run *release 1*), so the hand-off
-below was made and measured on the databases of runs *engine signoff 5* (engine) and *cluster route 8* (top),
-which runs *engine signoff 5* and *cluster signoff 6* read (run *handoff trial 1*); a figure from a later run
-names it. All timing figures rest on the memory macros' typical-only views and are estimates.
+The design is not signed off. In the release run of release 1.0 (run *release 2*, commit 1392f7c) the engine
+ended SIGNOFF OPEN with no failed check and the top SIGNOFF FAIL, with every miss listed under open items
+below. Figures that name run *release 2* come from its databases. The body of these notes was measured on the
+hand-off of run *handoff trial 1* (databases of runs *engine signoff 5* and *cluster route 8*) where it names
+that run or one before it. All timing figures rest on the memory macros' typical-only views and are
+estimates.
 
 Views
 -----
@@ -182,9 +182,11 @@ typical  ``u_collect.g_pair[3].u_spine_buffer.skid_data[29]_reg/CLK``      ``u_r
 fast     ``u_collect.g_pair[3].buffered_beat[59]_reg/CLK``                 ``u_regs.g_busy[1].u_busy_sync.data_out_reg/CLK``
 ======== ================================================================= =====================================================
 
-Every output comes straight from a register except ``llr_ready``, which also passes one AND gate with
+Every output comes straight from a register except two. ``llr_ready`` also passes one AND gate with
 ``dec_rst_n`` so that it is low in every cycle of the reset. That path spends both LLR budgets in one cycle and
-had 16.9 ps of slack at ``func`` slow (run *cluster signoff 6*). The port registers lie within 17.0 ps of the
+had 16.9 ps of slack at ``func`` slow (run *cluster signoff 6*). ``out_last`` is the last-beat bit ANDed with
+``out_valid``, so that it is known after reset although the port buffer's data flops have none. In run
+*release 2* that path missed its budget by 0.013 ps at ``func`` slow. The port registers lie within 17.0 ps of the
 mean arrival at ``func`` slow.
 
 Resets
@@ -331,24 +333,22 @@ Open items
 ========================================== ============================================================== ==========================
 item                                       figure against the limit                                       run
 ========================================== ============================================================== ==========================
-sign-off                                   engine OPEN (26 passed, none failed); top PARTIAL in its last  *engine signoff 9*,
-                                           full run, on an earlier engine layout                          *cluster signoff 6*
-top on the current engine                  the top's rebuild on the engine of *engine signoff 9* stopped  *release 1*
-                                           in global route; the delivered top holds the earlier engine
-engine data slew                           3 pins over 90 ps at FF, the worst 91.1 ps                     *engine signoff 9*
-top data slew                              4 pins over 90 ps at SS, the worst ``scan_out[80]`` at 116 ps  *cluster signoff 8*
-engine mutant draw                         25 of 30 (83.3%), against 85%                                  *engine signoff 9*
-engine share of the clock tree             295.7 ps against 250 ps (insertion 301.4 ps and skew 94.7 ps   *engine signoff 9*
+sign-off                                   engine OPEN (26 passed, none failed), its release run FAIL;    *release 2*
+                                           top FAIL (26 passed, slack failed, electrical and levels open)
+top setup                                  ``out_valid_reg`` to ``out_last`` misses by 0.013 ps at SS      *release 2*
+engine data slew                           3 pins over 90 ps at FF, the worst 91.1 ps                     *release 2*
+top data slew                              8 pins over 90 ps at SS, the worst 174.1 ps                    *release 2*
+engine mutant draw                         25 of 30 (83.3%), against 85%                                  *release 2*
+engine share of the clock tree             295.7 ps against 250 ps (insertion 301.4 ps and skew 94.7 ps   *release 2*
                                            pass)
-top trunk                                  227.3 to 230.5 ps to the engine pins, against 200 ps           *cluster signoff 6*
-insertion and skew through both levels     639.0 ps against 600 ps, 195.8 ps against 100 ps, with an      *cluster signoff 6*
-                                           earlier engine
-clock wire below its layers                9.44% (engine) and 8.39% (top), against 5%                     *engine signoff 9*,
-                                                                                                          *cluster route 9*
+top trunk                                  250.7 to 252.7 ps to the engine pins, against 200 ps           *cluster route 10*
+insertion and skew through both levels     546.3 ps (passes 600 ps), 142.1 ps against 100 ps              *cluster route 10*
+clock wire below its layers                9.44% (engine) and 10.43% (top), against 5%                    *release 2*
+engine utilization                         48.65% against 45 to 47%                                       *release 2*
 engine Liberty models                      optimistic by up to 51.4 ps into the engines                   *handoff trial 1*
 engine LEF                                 six M5 pin wires outside the obstructions                      *handoff trial 1*
 ========================================== ============================================================== ==========================
 
-The engine's chain repairs slew and hold on its routed layout with buffers and then routes every net again on
-its guides (run *engine eco 3*). The top's chain does not, so its slew misses stay until that stage is taken
-into it (run *cluster eco 1*).
+The chain after the release runs the post-route repair stage at both levels, with a wider margin, and the
+ECO stage's slew swaps reach the drivers of ports; in trials on earlier layouts no data slew pin was left over
+the limit at either level (runs *cluster eco 2* and *engine eco 4*). No ``make signoff`` has built it yet.

@@ -67,4 +67,5 @@ release 1, make signoff    both       signoff  n/a     n/a      n/a        n/a  
 cluster route 10, by hand  cluster    signoff  +16.4   0        +17.9      0     n/a                    cluster_route_10.rst
 cluster eco 2, post-route  cluster    signoff  +14.0   0        +17.9      0     n/a                    cluster_eco_2.rst
 engine eco 4, margin       engine     signoff  +5.4    0        +7.1       0     n/a                    engine_eco_4.rst
+release 2, make signoff    both       signoff  -0.013  -0.013   +8.2       0     2,912 um2 (top)        release_2.rst
 ========================== ========== ======== ======= ======== ========== ===== ====================== ==========================================

@@ -2,19 +2,19 @@ name,figure,value
 ldpc_cluster,bench_decodes_per_us,0.1552
 ldpc_cluster,bench_iteration_cycles,13869
 ldpc_cluster,bench_stall_cycles,375
-ldpc_cluster,cell_area_um2,2871.04
+ldpc_cluster,cell_area_um2,2911.7
 ldpc_cluster,core_area_um2,421902
 ldpc_cluster,die_area_um2,423345
 ldpc_cluster,excepted_endpoints,292
 ldpc_cluster,exceptions,14
-ldpc_cluster,hold_slack_ns,0.035807
+ldpc_cluster,hold_slack_ns,0.017996
 ldpc_cluster,max_delays_ns,1
 ldpc_cluster,period_ns,1
-ldpc_cluster,power_mw,864.282
-ldpc_cluster,setup_slack_ns,0.007918
-ldpc_cluster,synth_cells,9926
-ldpc_cluster,timed_endpoints,12808
-ldpc_cluster,wire_length_um,342136
+ldpc_cluster,power_mw,915.845
+ldpc_cluster,setup_slack_ns,-1.3e-05
+ldpc_cluster,synth_cells,10035
+ldpc_cluster,timed_endpoints,13088
+ldpc_cluster,wire_length_um,338474
 ldpc_engine,bench_decodes_per_us,0.0321
 ldpc_engine,bench_iteration_cycles,13862
 ldpc_engine,bench_stall_cycles,375

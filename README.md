@@ -4,72 +4,71 @@ A soft-decision nonbinary LDPC decoder cluster for an automotive SSD controller,
 controller sends it a 1,152-symbol GF(16) codeword when hard decoding fails, with a 6-bit likelihood for each
 of the 16 values of every symbol. Eight identical engines decode by block-layered Min-Max, each a hardened
 partition with twelve SRAM macros, and a top level hands codewords to free engines, collects tagged results
-and holds the AHB-Lite registers. The design is **not signed off**.
+and holds the AHB-Lite registers.
 
-The engine was rebuilt from an empty build folder by `make signoff` with a post-route repair stage in its
-chain (commit 7284ae9, the stage's checkpoint order fixed in commit 0f22310) and signed off OPEN for the first
-time (run *engine signoff 9*): 26 checks passed and none failed; its mutant draw (25 of 30) and 3 data slew
-pins at FF, over by at most 1.1 ps, are open on their pending rows. Hold is +8.2 ps, the clock slew at TT
-52.9 ps, and its flat insertion and skew (301.4 ps and 94.7 ps at aged SS) are within the limits.
+**Release 1.0 is commit 1392f7c. The design is not signed off.** One `make signoff RELEASE=1` rebuilt both
+levels from an empty build folder at that commit and ran every check (run *release 2*). The engine signs off
+OPEN: 26 checks passed and none failed, with its mutant draw (25 of 30) and 3 data slew pins at FF (over by at
+most 1.1 ps) open on their pending rows; its release run fails on those two. The top fails: 26 checks passed,
+one output path misses setup by 0.013 ps at aged SS, 8 data slew pins are over the limit at SS (the worst
+174.1 ps), and the levels check waits on the engine.
 
-The top's rebuild on that engine, in the same `make signoff` run (run *release 1*), stopped in global route:
-its first repair round ended with `GRT-0232` in the resizer's own incremental routing. Commit fa56151 lets the
-round go on, and the top was then routed by hand from that stage (run *cluster route 10*): no router
-violation, layout check 66 of 66, and in sign-off's timing checks setup +16.4 ps and hold +17.9 ps in every
-mode and corner and the clock checks passing, with 19 data slew pins open. The rest of the top's sign-off
-has not run on it, so its other figures below are those of its last full sign-off (run *cluster signoff 6*,
-layout of run *cluster route 8*, RTL of commit 0bff41f). No release run of both levels has completed, so
-there is no release yet.
+Two chain changes came after the release run and have not yet been built by `make signoff`: the post-route
+repair stage in the top's chain, with the ECO stage's slew swaps reaching the drivers of ports, and a wider
+selection margin in that stage. In trials on the earlier layouts they left no data slew pin over the limit at
+either level (runs *cluster eco 2* and *engine eco 4*).
 
-![Engine routed](runs/engine_route_4.png)
+![Top routed](runs/release_2_top.png)
 
-The routed engine (run *engine signoff 9*): five posterior banks in the north row, five message banks in the
-south row, the register files in the central column, and the compute cross between them.
+The routed top of run *release 2*: the south row of five engines, the north row of three mirrored engines
+west of the notch, and the spine between them with the dispatch, collection and register logic.
 
-![Top routed](runs/cluster_route_10.png)
+![Engine routed](runs/release_2_engine.png)
 
-The routed top (run *cluster route 10*): the south row of five engines, the north row of three mirrored
-engines west of the notch, and the spine between them with the dispatch, collection and register logic.
+The routed engine of run *release 2*: five posterior banks in the north row, five message banks in the south
+row, the register files in the central column, and the compute cross between them.
 
 ## Targets and results
 
-Figures are at aged SS (0.63 V, 100 C, 4% aging on top of 5% OCV) and rest on the SRAM macros'
-typical-only views, so every timing figure is an estimate. The engine's figures come from run *engine
-signoff 9* (commit 0f22310). The top's come from run *cluster signoff 6* (layout of run *cluster route 8*,
-RTL and bench of commit 0bff41f, with the engine of run *engine route 2*), except its setup, hold, data slew,
-clock-layer share, layout check and flat timing, which come from run *cluster route 10* (the top on the engine of run
-*engine signoff 9*, commit fa56151's global route, sign-off's timing checks only).
+Figures are at aged SS (0.63 V, 100 C, 4% aging on top of 5% OCV) and rest on the SRAM macros' typical-only
+views, so every timing figure is an estimate. Every figure comes from run *release 2* (commit 1392f7c) unless
+its row names another run. The engine's layout in that run is byte-identical to that of run *engine
+signoff 9*, and its figures are the same.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine setup, `dec_clk` 1.0 GHz, routed | WNS >= 0 | +6.1 ps | engine signoff 9 |
-| engine hold, routed | WNS >= 0 | +8.2 ps (FF) | engine signoff 9 |
-| engine clock insertion and skew, flat | 600 ps and 100 ps | 301.4 ps and 94.7 ps (skew with CRPR; 71.2 ps TT, 61.7 ps FF) | engine signoff 9 |
-| engine share of insertion | 250 ps | 295.7 ps | engine signoff 9 |
-| engine clock slew at TT | 60 ps | 52.9 ps | engine signoff 9 |
-| engine data slew | 90 ps | 3 pins over at FF, worst 91.1 ps; none at SS or TT | engine signoff 9 |
-| top setup, routed | WNS >= 0 | +16.4 ps (SS) | cluster route 10 |
-| top hold, routed | WNS >= 0 | +17.9 ps (FF) | cluster route 10 |
-| top data slew | 90 ps | 19 pins over at SS, worst 143.2 ps | cluster route 10 |
+| engine setup, `dec_clk` 1.0 GHz, routed | WNS >= 0 | +6.1 ps | release 2 |
+| engine hold, routed | WNS >= 0 | +8.2 ps (FF) | release 2 |
+| engine clock insertion and skew, flat | 600 ps and 100 ps | 301.4 ps and 94.7 ps (skew with CRPR; 71.2 ps TT, 61.7 ps FF) | release 2 |
+| engine share of insertion | 250 ps | 295.7 ps | release 2 |
+| engine clock slew at TT | 60 ps | 52.9 ps | release 2 |
+| engine data slew | 90 ps | 3 pins over at FF, worst 91.1 ps; none at SS or TT | release 2 |
+| top setup, routed | WNS >= 0 | -0.013 ps, one output (`out_last`) | release 2 |
+| top hold, routed | WNS >= 0 | +18.0 ps (FF) | release 2 |
+| top data slew | 90 ps | 8 pins over at SS, worst 174.1 ps | release 2 |
+| top clock slew at TT and port skew | 60 ps and 50 ps | 20.5 ps and 14.0 ps | release 2 |
 | top flat timing, both netlists | WNS >= 0 | setup +6.1 ps (SS, inside an engine), hold +8.2 ps (FF) | cluster route 10 |
 | top trunk at the engine pins, aged SS, flat | 200 ps, skew share 16 ps | 250.7 to 252.7 ps, skew share 29.3 ps | cluster route 10 |
 | clock insertion and skew through both levels, flat | 600 ps and 100 ps | 546.3 ps and 142.1 ps (CRPR; 114.5 ps TT, 116.9 ps FF) | cluster route 10 |
-| iteration cycles (workload run) | at most 15,000 | 13,869 (cluster bench), 13,862 (engine bench) | bench, +test=workload |
-| engine utilization | 45 to 47% | 48.65% at the outline of RTL freeze | engine signoff 9 |
-| SLVT share of placed cells | at most 32% | 12.5% engine, 6.6% top | engine signoff 9, cluster route 10 |
-| scan chains | about 1,000 flip-flops | 892 or 893 (engine), 784 and 243 (top) | engine route 3, cluster route 3 |
-| engine cells | plan: 27,000 placed | 54,309 at synthesis, 73,368 placed | engine signoff 9 |
-| clock wire below its layers | at most 5% | 9.44% engine, 10.21% top | engine signoff 9, cluster route 10 |
-| static IR drop | 2% per rail: 0.5% engine, 1.5% top | 0.36% engine; top 1.05% (VDD) and 1.28% (VSS) | engine signoff 9, cluster signoff 6 |
-| line and branch coverage | at least 90% | engine 98.50% and 98.59% (own bench); top 98.97% and 99.04% | engine signoff 9, cluster signoff 7 |
-| mutants caught | 85% of 30, 70% of 20 in control | engine 83.3% and 90% with its own bench; top 100% and 95% | engine signoff 9, cluster signoff 7 |
-| engine outline | goal on die_area_um2, at most 35,400 um2 | 152.6 x 230.6 um, 35,187 um2 | engine signoff 9 |
-| top die | goal on die_area_um2, bounding box at most 425,500 um2 | 345,514 um2 (bounding box 423,345 um2) | cluster route 2 to 10 |
-| DRC | no marker outside the stock rules | engine pass, top pass (864 of 4,316 windows) | engine signoff 9, cluster signoff 6 |
-| sign-off, both levels | SIGNOFF PASS | engine OPEN (26 passed, mutants and electrical open); top PARTIAL in its last full run (26 passed, none failed), mutants apart, on an earlier layout | engine signoff 9, cluster signoff 6 |
+| iteration cycles (workload run) | at most 15,000 | 13,869 (cluster bench), 13,862 (engine bench) | release 2 |
+| engine utilization | 45 to 47% | 48.65% at the outline of RTL freeze | release 2 |
+| SLVT share of placed cells | at most 32% | 12.5% engine, 6.6% top | release 2 |
+| scan chains | about 1,000 flip-flops | 892 or 893 (engine), 802 or 803 and 264 (top) | release 2 |
+| engine cells | plan: 27,000 placed | 54,309 at synthesis, 73,368 placed | release 2 |
+| clock wire below its layers | at most 5% | 9.44% engine, 10.43% top | release 2 |
+| static IR drop | 2% per rail: 0.5% engine, 1.5% top | 0.36% engine; top 1.12% (VDD) and 1.36% (VSS) | release 2 |
+| power, workload at TT | none | 113.4 mW an engine, 915.8 mW the cluster | release 2 |
+| line and branch coverage | at least 90% | engine 98.50% and 98.59%; top 98.97% and 99.04% | release 2 |
+| mutants caught | 85% of 30, 70% of 20 in control | engine 83.3% and 90%; top 100% and 95% | release 2 |
+| engine outline | goal on die_area_um2, at most 35,400 um2 | 152.6 x 230.6 um, 35,187 um2 | release 2 |
+| top die | goal on die_area_um2, bounding box at most 425,500 um2 | 345,514 um2 (bounding box 423,345 um2) | release 2 |
+| DRC, LVS, routing | no marker outside the stock rules, clean | pass at both levels | release 2 |
+| sign-off, both levels | SIGNOFF PASS | engine OPEN, its release run FAIL; top FAIL (slack), open electrical and levels | release 2 |
 
-The runs are recorded in [runs/runs.rst](runs/runs.rst). The design is twice the planned size (the design
-specification's Size section gives the counts and their causes).
+The flat timing rows of the top come from the earlier top of run *cluster route 10* on the same engine, since
+the release run's flat timing of the top had not ended when this was written. The runs are recorded in
+[runs/runs.rst](runs/runs.rst). The design is twice the planned size (the design specification's Size section
+gives the counts and their causes).
 
 ## What is closed and open
 
@@ -80,63 +79,60 @@ four-state reset check (every register read and `irq` known after each reset alo
 shift check, coverage, and both levels routed to GDS with no router violation. The interface cases that the
 bench could not reach before are tested: two engines finishing in one `dec_clk` cycle (cap run), and an
 IRQ_STATUS write and counter reads meeting an event (unit bench). The clock skew script measures what the
-specification defines, the worst pair with the shared path's derate removed. In the engine's ninth sign-off
-every check passed but the mutant draw and data slew at FF: setup and hold in every mode and corner, clock
-slew and port skew, IR drop, routing, DRC, LVS, equivalence, power, gate-level simulation, crossings, coverage
-and the constraint checks. The engine's flat insertion and skew meet their limits. The top's last full
-sign-off (*cluster signoff 6*) passed every check but electrical and levels. Each bank keeps its own address
+specification defines, the worst pair with the shared path's derate removed. In run *release 2* every check of
+the engine passed but the mutant draw and data slew at FF, and every check of the top passed but slack (one
+output by 13 fs), data slew and levels: hold in every mode and corner, clock slew and port skew, IR drop,
+routing, DRC, LVS, equivalence, power, gate-level simulation, crossings, coverage, the mutant draw and the
+constraint checks. The engine's flat insertion and skew meet their limits. Each bank keeps its own address
 and write-data registers beside its macro. The top's final grid is built by the pdn stage (*cluster grid 2*);
 the ECO stage swaps only flavours of the same cell.
 
 Open, and listed in signoff/pending where the sign-off command judges it:
 
-- the engine: 3 data slew pins at FF, over the 90 ps limit by 0.9 to 1.1 ps, on nets that the full route after
-  the post-route repair made longer than the repair saw them; its mutant draw (25 of 30 against 85%;
-  reasoning from the RTL and a side-by-side comparison over 74 seeded runs, not a proof, find none of the five
-  survivors visible at an engine port);
+- the engine: 3 data slew pins at FF, over the 90 ps limit by 0.9 to 1.1 ps, all on one 26-sink net that the
+  post-route repair stage left alone and the full route after it made longer (the wider margin after the
+  release closed them in run *engine eco 4*); its mutant draw (25 of 30 against 85%; reasoning from the RTL
+  and a side-by-side comparison over 74 seeded runs, not a proof, find none of the five survivors visible at
+  an engine port);
 - the engine's clock tree: share 295.7 ps against the plan's 250 ps at aged SS; 9.44% of its clock wire below
   M5 against 5%; utilization 48.65% against the plan's 45 to 47%, at the outline that the specification's die
   area goal fixes;
-- the top: its rebuild on the fourth engine layout stopped in global route with `GRT-0232` in the first
-  repair round (run *release 1*) and was routed by hand from there (run *cluster route 10*); only sign-off's
-  timing checks ran on it, and its full sign-off figures are those of an earlier layout, RTL, flow and engine
-  (run *cluster signoff 6*). It has 19 data slew pins at SS (4 in run *cluster signoff 8*), since the first
-  repair round ran while its own routes failed; the post-route repair stage took an older layout from 7 pins
-  to 2 in a trial (run *cluster eco 1*) and is not in the top's chain. The trunk reaches the engine pins at
-  250.7 to 252.7 ps flat against its 200 ps share (run *cluster route 10*); the routed lines are set by the
-  one to `u_engine6` (251.5 ps in the flow against 204.9 to 230.6 ps for the others, run *cluster route 10*). A
-  wide rule assigned after global routing took that line from 249.0 to 212.2 ps but put more clock wire below
-  M6 (run *cluster trunk 1*), and assigned before it, it stopped the global router (run *cluster grid 2*).
-  Through both levels, insertion now passes (546.3 ps against 600 ps) and skew misses, 142.1 ps against
-  100 ps, with the trunk at 250.7 to 252.7 ps and the engine trees at 293 to 294 ps against their 200 ps and
-  250 ps shares; 10.21% of its clock wire lies below M6 (run *cluster route 10*);
+- the top's setup: `out_valid_reg` to `out_last` misses its 500 ps output budget by 0.013 ps at func SS,
+  through a hold buffer and three wire repeaters, where the flow's own timing read +5.2 ps for the worst path
+  and left it alone;
+- the top's data slew: 8 pins at SS, the worst the inputs of repeaters at the ends of long nets that the
+  router laid on M2, and `scan_out` ports with distant LVT drivers; the top's chain has no post-route repair in
+  the release (run *cluster eco 2* shows the stage and the port swaps closing it on the earlier layout);
+- the top's clock: the trunk reaches the engine pins at 250.7 to 252.7 ps flat against its 200 ps share, set by
+  the line to `u_engine6`, and skew through both levels is 142.1 ps against 100 ps with insertion passing at
+  546.3 ps (run *cluster route 10*). A wide rule assigned after global routing took that line from 249.0 to
+  212.2 ps but put more clock wire below M6 (run *cluster trunk 1*), and assigned before it, it stopped the
+  global router (run *cluster grid 2*). 10.43% of the top's clock wire lies below M6;
 - the engine's Liberty views read up to 51.4 ps more setup slack than flat timing on paths into an engine
-  (run *handoff trial 1*), and the engine's abstract leaves six short M5 wires under no obstruction; a notch
-  per pin covered them but took the top's pin access away from `dec_clk` (DRT-0073), and was taken back;
+  (run *handoff trial 1*), and sign-off's timing of the top rests on them, so the project's flat timing
+  through both netlists stands beside it; the engine's abstract leaves six short M5 wires under no
+  obstruction, since a notch per pin took the top's pin access away from `dec_clk` (DRT-0073);
 - the first-reset flag of the units' assertions is repeated in six engine modules and `out_collect` (eight
   lines each), so that each block of assertions stands whole under `ifndef SYNTHESIS`.
 
 Weaknesses found on the way, not judged by sign-off:
 
-- the top's mutant check (30 of 30, 19 of 20, run *cluster signoff 7*, with its equivalence proofs stopped by a
-  memory guard) leaves `third_valid && third_side.feed` stuck at 1 in `vn_unit`'s push as the one survivor;
-  reasoning from the RTL, not a proof, holds that it arises only after a reset cuts a feed in flight, while
-  the datapath clock is gated off. The proof needs about 30 GB at the top and was not run to its end;
+- the top's mutant check (30 of 30, 19 of 20) leaves `third_valid && third_side.feed` stuck at 1 in
+  `vn_unit`'s push as the one survivor; the check's equivalence proof was stopped by its memory guard in both
+  top runs of run *release 2*, and reasoning from the RTL, not a proof, holds that the mutant arises only after
+  a reset cuts a feed in flight, while the datapath clock is gated off;
 - the event crossing counts two events of one engine only when they are at least seven `dec_clk` cycles
   apart; the engines' results are at least 73 cycles apart, but the engine's port table does not state it and
   no assertion checks it. Near the release of `fab_rst_n` a metastable sample can count a fail without its
   done, and the interface does not state the clock ratio that the pulse crossing needs (design review R6);
 - the engine's global route does not converge by itself: its repair rounds left 40 pins over the slew limit
   for the post-route repair stage, which routes every net of the engine again (about 30 minutes);
-- `make signoff` had never run as one command before this release attempt, and its first run found two faults
-  (the top's build inherited the engine's file list, and the post-route stage lost the router's patches), both
-  fixed; the engine's stamps cover the shared global route script, so any edit to it rebuilds the engine too;
+- the top's DRC on 864 windows ends 104 minutes into its 105-minute sign-off, and sets its length;
+- the engine's stamps cover the shared global route script, so any edit to it rebuilds the engine too;
 - CI takes about 24 minutes against an aim of 20, set by the top mutant check's equivalence proof;
 - the unit benches under tests/top and the engine-level bench repeat the register block's instance, clocks,
   AHB master tasks and engine port lists of one another (the `duplicates` tool lists them), since each bench
-  is a standalone top;
-- doc/integration.rst carries the figures of runs *engine signoff 5* and *cluster route 8*, not yet those of
-  the release build.
+  is a standalone top.
 
 ## RTL freeze
 
@@ -199,11 +195,13 @@ The engine's clock tree is built by its own script (`flow/clock_ldpc_engine.tcl`
 copied beside every group of up to 16 registers, memories and gates behind gates get copies of their own, and
 levels of SLVT buffers join the copies to a root beside the engine's centre. The top's trunk is built by
 `flow/clock_ldpc_cluster.tcl` and its register trees by the tree builder. Global route repairs slew, load and
-setup in up to three rounds after its routes are redone. In the engine, a post-route repair stage
-(`flow/eco_slew.tcl`) then buffers the nets over the slew limits and the paths under 5 ps of hold against the
-extracted routed layout, and routes every net again on its guides. The ECO stage swaps cells to other flavours
-of the same cell against the extracted routed database, faster for setup and slew and slower on the data paths
-of hold misses, and changes no wire; at the top it first balances the `dec_clk` trunk's lines the same way.
+setup in up to three rounds after its routes are redone. At both levels a post-route repair stage
+(`flow/eco_slew.tcl`) then buffers the nets within 15 ps of the data slew limit and the paths under 5 ps of
+hold against the extracted routed layout, and routes every net again on its guides (release 1.0 ran it in the
+engine only, with a 5 ps margin). The ECO stage swaps cells to other flavours of the same cell against the
+extracted routed database, faster for setup and for the drivers of pins and ports over the slew limit and
+slower on the data paths of hold misses, and changes no wire; at the top it first balances the `dec_clk`
+trunk's lines the same way.
 The final netlist comes from it. `make signoff` rebuilds both levels to GDS at a pinned eight threads, runs
 `signoff` on the engine beside the top's flow and then on the top, each with `--record`, and ends with the
 project's own checks (`make checks`): the layout check of each level, the share of clock wire below its
