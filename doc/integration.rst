@@ -335,18 +335,19 @@ item                                       figure against the limit             
 ========================================== ============================================================== ==========================
 sign-off                                   engine OPEN (26 passed, none failed), its release run FAIL;    *release 2*
                                            top FAIL (26 passed, slack failed, electrical and levels open)
-top setup                                  ``out_valid_reg`` to ``out_last`` misses by 0.013 ps at SS      *release 2*
+top setup                                  ``out_valid_reg`` to ``out_last`` misses by 0.013 ps at SS,     *release 2*
+                                           and by 15.5 ps in flat timing
 engine data slew                           3 pins over 90 ps at FF, the worst 91.1 ps                     *release 2*
 top data slew                              8 pins over 90 ps at SS, the worst 174.1 ps                    *release 2*
 engine mutant draw                         25 of 30 (83.3%), against 85%                                  *release 2*
 engine share of the clock tree             295.7 ps against 250 ps (insertion 301.4 ps and skew 94.7 ps   *release 2*
                                            pass)
-top trunk                                  250.7 to 252.7 ps to the engine pins, against 200 ps           *cluster route 10*
-insertion and skew through both levels     546.3 ps (passes 600 ps), 142.1 ps against 100 ps              *cluster route 10*
+top trunk                                  228.8 to 232.2 ps to the engine pins, against 200 ps           *release 2*
+insertion and skew through both levels     525.6 ps (passes 600 ps), 138.8 ps against 100 ps              *release 2*
 clock wire below its layers                9.44% (engine) and 10.43% (top), against 5%                    *release 2*
 engine utilization                         48.65% against 45 to 47%                                       *release 2*
-engine Liberty models                      optimistic by up to 51.4 ps into the engines                   *handoff trial 1*
-engine LEF                                 six M5 pin wires outside the obstructions                      *handoff trial 1*
+engine Liberty models                      optimistic by up to 46.7 ps into the engines                   *release 2*
+engine LEF                                 four short M5 wires outside the obstructions (0.011 um2)       *release 2*
 ========================================== ============================================================== ==========================
 
 The chain after the release runs the post-route repair stage at both levels, with a wider margin, and the

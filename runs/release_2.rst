@@ -16,7 +16,7 @@ top, synthesis to GDS and bump map          69 minutes      beside the engine's 
 top sign-off (``-j 8 --record``)            105 minutes     SIGNOFF FAIL: 26 passed; failed: slack; open: electrical,
                                                             levels (104 minutes of it in DRC, 864 windows)
 top release run (``-j 6 --release``)        see below       beside the project's checks
-project's checks (``make checks``)          see below       FLAT_JOBS=1 beside the top's release run
+project's checks (``make checks``)          62 minutes      FLAT_JOBS=1 beside the top's release run; FAIL
 =========================================== =============== ===========================================================
 
 Verdict lines
@@ -69,6 +69,40 @@ The routed top of this run.
 .. image:: release_2_engine.png
 
 The routed engine of this run.
+
+The project's checks
+--------------------
+
+``make checks`` ended FAIL, on its known items: the engine's layout check 116 of 117 (utilization 48.65%), the
+top's 66 of 66; clock wire below the clock layers 9.44% in the engine and 10.43% at the top; the engine's
+flat timing met setup (+6.1 ps) and hold (+8.2 ps), with insertion 301.4 ps and skew 94.7 ps passing and the
+engine share 295.7 ps failing. Flat timing of the top through both netlists:
+
+================================== ============================================= =============================
+figure, flat, aged SS              run *release 2*                               run *cluster route 10*
+================================== ============================================= =============================
+setup, worst                       -15.5 ps, ``out_valid_reg/QN`` to ``out_last`` +6.1 ps
+hold, worst (FF)                   +8.2 ps                                       +8.2 ps
+``dec_clk`` insertion              525.6 ps (405.8 TT, 354.4 FF)                 546.3 ps
+skew, shared path's derate removed 138.8 ps (103.0 TT, 98.5 FF)                 142.1 ps
+trunk to the engine pins           228.8 to 232.2 ps, skew share 22.7 to 26.5   250.7 to 252.7 ps
+engine trees                       293.1 to 293.4 ps                             293 to 294 ps
+IR at the engines, both levels     at most 1.42% (VSS, ``u_engine4``), estimate  not run
+================================== ============================================= =============================
+
+Flat timing reads the ``out_last`` path 15.5 ps worse than sign-off does. The path lies wholly in the top, and
+the cause of the difference has not been found.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN="release 2"`` ran from the same worktree after the top's sign-off, beside the top's
+release run, and wrote 22 files. It stopped with an error, as it must, since the views check failed. The
+manifest records the commit as 1392f7c "with local changes to tracked files": the only change is
+runs/signoff.csv, which ``--record`` wrote. The engine's Liberty models read up to 46.7 ps more setup slack
+than flat timing into an engine at slow (allowed 10 ps), and up to 20.7 ps more hold slack; paths out of an
+engine agree within 3.1 ps for setup. The LEF check passed outline, pin names, pin sides (223 on the north
+edge), power pins (86 M6 straps) and layers, and failed its obstruction item on 4 short M5 pieces (0.011 um2).
 
 After the release run
 ---------------------

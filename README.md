@@ -47,16 +47,16 @@ signoff 9*, and its figures are the same.
 | top hold, routed | WNS >= 0 | +18.0 ps (FF) | release 2 |
 | top data slew | 90 ps | 8 pins over at SS, worst 174.1 ps | release 2 |
 | top clock slew at TT and port skew | 60 ps and 50 ps | 20.5 ps and 14.0 ps | release 2 |
-| top flat timing, both netlists | WNS >= 0 | setup +6.1 ps (SS, inside an engine), hold +8.2 ps (FF) | cluster route 10 |
-| top trunk at the engine pins, aged SS, flat | 200 ps, skew share 16 ps | 250.7 to 252.7 ps, skew share 29.3 ps | cluster route 10 |
-| clock insertion and skew through both levels, flat | 600 ps and 100 ps | 546.3 ps and 142.1 ps (CRPR; 114.5 ps TT, 116.9 ps FF) | cluster route 10 |
+| top flat timing, both netlists | WNS >= 0 | setup -15.5 ps (`out_last`, func SS), hold +8.2 ps (FF) | release 2 |
+| top trunk at the engine pins, aged SS, flat | 200 ps, skew share 16 ps | 228.8 to 232.2 ps, skew share 26.5 ps | release 2 |
+| clock insertion and skew through both levels, flat | 600 ps and 100 ps | 525.6 ps and 138.8 ps (CRPR; 103.0 ps TT, 98.5 ps FF) | release 2 |
 | iteration cycles (workload run) | at most 15,000 | 13,869 (cluster bench), 13,862 (engine bench) | release 2 |
 | engine utilization | 45 to 47% | 48.65% at the outline of RTL freeze | release 2 |
 | SLVT share of placed cells | at most 32% | 12.5% engine, 6.6% top | release 2 |
 | scan chains | about 1,000 flip-flops | 892 or 893 (engine), 802 or 803 and 264 (top) | release 2 |
 | engine cells | plan: 27,000 placed | 54,309 at synthesis, 73,368 placed | release 2 |
 | clock wire below its layers | at most 5% | 9.44% engine, 10.43% top | release 2 |
-| static IR drop | 2% per rail: 0.5% engine, 1.5% top | 0.36% engine; top 1.12% (VDD) and 1.36% (VSS) | release 2 |
+| static IR drop | 2% per rail: 0.5% engine, 1.5% top | 0.36% engine; top 1.12% (VDD) and 1.36% (VSS); both at the engines at most 1.42% (estimate) | release 2 |
 | power, workload at TT | none | 113.4 mW an engine, 915.8 mW the cluster | release 2 |
 | line and branch coverage | at least 90% | engine 98.50% and 98.59%; top 98.97% and 99.04% | release 2 |
 | mutants caught | 85% of 30, 70% of 20 in control | engine 83.3% and 90%; top 100% and 95% | release 2 |
@@ -65,8 +65,7 @@ signoff 9*, and its figures are the same.
 | DRC, LVS, routing | no marker outside the stock rules, clean | pass at both levels | release 2 |
 | sign-off, both levels | SIGNOFF PASS | engine OPEN, its release run FAIL; top FAIL (slack), open electrical and levels | release 2 |
 
-The flat timing rows of the top come from the earlier top of run *cluster route 10* on the same engine, since
-the release run's flat timing of the top had not ended when this was written. The runs are recorded in
+The runs are recorded in
 [runs/runs.rst](runs/runs.rst). The design is twice the planned size (the design specification's Size section
 gives the counts and their causes).
 
@@ -97,21 +96,23 @@ Open, and listed in signoff/pending where the sign-off command judges it:
 - the engine's clock tree: share 295.7 ps against the plan's 250 ps at aged SS; 9.44% of its clock wire below
   M5 against 5%; utilization 48.65% against the plan's 45 to 47%, at the outline that the specification's die
   area goal fixes;
-- the top's setup: `out_valid_reg` to `out_last` misses its 500 ps output budget by 0.013 ps at func SS,
-  through a hold buffer and three wire repeaters, where the flow's own timing read +5.2 ps for the worst path
-  and left it alone;
+- the top's setup: `out_valid_reg` to `out_last` misses its 500 ps output budget by 0.013 ps at func SS in
+  sign-off and by 15.5 ps in the project's flat timing, through a hold buffer and three wire repeaters, where
+  the flow's own timing read +5.2 ps for the worst path and left it alone; the cause of the 15.5 ps between
+  the two readings of a path inside the top has not been found;
 - the top's data slew: 8 pins at SS, the worst the inputs of repeaters at the ends of long nets that the
   router laid on M2, and `scan_out` ports with distant LVT drivers; the top's chain has no post-route repair in
   the release (run *cluster eco 2* shows the stage and the port swaps closing it on the earlier layout);
-- the top's clock: the trunk reaches the engine pins at 250.7 to 252.7 ps flat against its 200 ps share, set by
-  the line to `u_engine6`, and skew through both levels is 142.1 ps against 100 ps with insertion passing at
-  546.3 ps (run *cluster route 10*). A wide rule assigned after global routing took that line from 249.0 to
-  212.2 ps but put more clock wire below M6 (run *cluster trunk 1*), and assigned before it, it stopped the
-  global router (run *cluster grid 2*). 10.43% of the top's clock wire lies below M6;
-- the engine's Liberty views read up to 51.4 ps more setup slack than flat timing on paths into an engine
-  (run *handoff trial 1*), and sign-off's timing of the top rests on them, so the project's flat timing
-  through both netlists stands beside it; the engine's abstract leaves six short M5 wires under no
-  obstruction, since a notch per pin took the top's pin access away from `dec_clk` (DRT-0073);
+- the top's clock: the trunk reaches the engine pins at 228.8 to 232.2 ps flat against its 200 ps share, and
+  skew through both levels is 138.8 ps at aged SS and 103.0 ps at TT against 100 ps, with insertion passing at
+  525.6 ps; the engine trees take 293.1 to 293.4 ps of it against their 250 ps share. A wide rule on the trunk
+  assigned after global routing took the slowest line of an earlier layout from 249.0 to 212.2 ps but put more
+  clock wire below M6 (run *cluster trunk 1*), and assigned before it, it stopped the global router (run
+  *cluster grid 2*). 10.43% of the top's clock wire lies below M6;
+- the engine's Liberty views read up to 46.7 ps more setup slack than flat timing on paths into an engine at
+  SS and up to 20.7 ps more hold slack (the hand-off of run *release 2*), and sign-off's timing of the top rests
+  on them, so the project's flat timing through both netlists stands beside it; the engine's abstract leaves
+  short M5 wires (4 pieces, 0.011 um2) under no obstruction, since a notch per pin took the top's pin access away from `dec_clk` (DRT-0073);
 - the first-reset flag of the units' assertions is repeated in six engine modules and `out_collect` (eight
   lines each), so that each block of assertions stands whole under `ifndef SYNTHESIS`.
 
