@@ -120,31 +120,32 @@ groups, each balanced to the engines' own insertion. ``fab_clk`` has a tree of i
 asynchronous, and the chip must not time paths between them. Every crossing inside the block carries its own
 bound in the SDC.
 
-The latencies below are from the clock pin, with the SDC's derates, in ps. The engine pins and the top's
-registers were measured with the engines' models on the databases named above (``scripts/check_views.sh``). The
-engine's own tree is the range that its Liberty model gives from its clock pin. The mean arrival is sign-off's
-figure for the port budgets (midway between early and late, run *cluster signoff 6*), and the last row is flat
-timing through both netlists (``scripts/flat_timing.sh``, run *cluster signoff 6*).
+The latencies below are from the clock pin, with the SDC's derates, in ps, on the databases of run *release
+2*. The engine pins and the top's registers were measured with the engines' models in the hand-off's views
+check (``scripts/check_views.sh``). The engine's own tree is flat timing's latest late arrival from the engine's
+clock entry, at aged slow only. The mean arrival is sign-off's figure for the port budgets (midway between
+early and late), and the last row is flat timing through both netlists (``scripts/flat_timing.sh``).
 
 ======================================================== =============== =============== ===============
 ``dec_clk``                                              slow            typical         fast
 ======================================================== =============== =============== ===============
-engine clock pins, early                                 191.8 to 193.8  150.8 to 158.6  128.3 to 140.6
-engine clock pins, late                                  227.0 to 230.2  173.9 to 181.9  147.4 to 160.8
-engine's own tree, early to late (its model)             262.5 to 374.9  205.1 to 294.1  175.0 to 255.1
-top's 2,358 ``dec_clk`` registers, late                  574.9 to 604.8  415.0 to 449.1  337.5 to 376.3
-mean arrival at the top's registers                      541.2           407.6           340.3
-latest register or macro clock pin, flat, and skew       639.0, 195.8    492.4, 145.5    430.0, 134.7
+engine clock pins, early                                 193.1 to 196.1  153.3 to 161.0  131.0 to 143.1
+engine clock pins, late                                  228.6 to 232.0  176.3 to 184.3  150.2 to 163.4
+engine's own tree, latest late from its entry (flat)     293.1 to 293.4  not measured    not measured
+top's 2,407 ``dec_clk`` registers, late                  479.8 to 500.2  351.7 to 373.0  287.7 to 313.8
+mean arrival at the top's port registers                 452.5           341.0           284.9
+latest register or macro clock pin, flat, and skew       525.6, 138.8    405.8, 103.0    354.4, 98.5
 ======================================================== =============== =============== ===============
 
-``fab_clk`` reaches its 243 registers at a mean of 87.7, 64.9 and 53.8 ps at slow, typical and fast (run
-*cluster signoff 6*), with 23.3 ps of skew at slow. The trunk is balanced at the aged slow corner, where the
-engine pins lie within 3.2 ps of each other, and spreads to 13.4 ps at fast. The insertion and skew miss the
-specification's 600 ps and 100 ps (see open items).
+``fab_clk`` reaches its 213 port registers at a mean of 87.8, 65.0 and 53.9 ps at slow, typical and fast, and
+its latest register at 99.1 ps flat at slow, with 15.9 ps of skew. The trunk is balanced at the aged slow
+corner, where the engine pins' late arrivals lie within 3.4 ps of each other, and spreads to 13.2 ps at fast.
+The insertion passes the specification's 600 ps and the skew misses its 100 ps at slow and typical (see open
+items).
 
 Above the leaf buffers the clock is routed on M6 and M7 at the top and on M5 and M6 in the engines. As routed,
-13.81% of the top's clock wire there (run *cluster route 8*) and 13.09% of the engine's (run *engine route 2*)
-lies below those layers, against 5%.
+10.43% of the top's clock wire there and 9.44% of the engine's lies below those layers (run *release 2*),
+against 5%.
 
 Port budgets
 ------------
@@ -248,15 +249,14 @@ The 2% static drop is shared between the levels because their drops add.
 =================================== ========== ======================================== ========================
 level                               share      measured                                 run
 =================================== ========== ======================================== ========================
-engine, inside its outline          0.5%       0.36%                                    *engine signoff 9*
-top, bumps to the engines' straps   1.5%       1.05% on VDD, 1.28% on VSS               *cluster signoff 6*
-both, at the engines (estimate)     2%         at most 1.31% (VSS, ``u_engine4``)       *cluster signoff 6*
+engine, inside its outline          0.5%       0.36%                                    *release 2*
+top, bumps to the engines' straps   1.5%       1.12% on VDD, 1.36% on VSS               *release 2*
+both, at the engines (estimate)     2%         at most 1.42% (VSS, ``u_engine4``)       *release 2*
 =================================== ========== ======================================== ========================
 
 The combined figure adds the engine's own drop to the top's drop at each engine's strap vias
-(``scripts/ir_blocks.py``). Sign-off's power check read 864.3 mW for the block on the workload at TT (run
-*cluster signoff 6*), and the engine's own sign-off read 113.4 mW for one engine on its own bench's workload (run *engine
-signoff 9*).
+(``scripts/ir_blocks.py``). Sign-off's power check read 915.8 mW for the block on the workload at TT, and the
+engine's own sign-off read 113.4 mW for one engine on its own bench's workload (run *release 2*).
 
 Memory macros
 -------------
@@ -300,8 +300,8 @@ Views check
 
 ``scripts/check_views.sh``, which ``make handoff`` runs and ``make check-views`` runs alone, times the top with the
 engines' Liberty models and again flat through both netlists, each with the hand-off's own files, and compares
-the worst path into and out of each engine. It also compares the engine's LEF with its GDS. On this hand-off
-both parts fail.
+the worst path into and out of each engine. It also compares the engine's LEF with its GDS. On the hand-off
+of run *release 2* both parts fail.
 
 The models are optimistic for paths into the engines. The design specification traces this to the models leaving
 out the derates on the engine's own clock tree and input paths. The figures below are the view's slack less the
@@ -310,22 +310,22 @@ flat slack, the largest over the eight engines, in ps, against an agreement of 1
 ================ ============= ============= ============= =============
 corner           into, setup   into, hold    out, setup    out, hold
 ================ ============= ============= ============= =============
-slow             +51.4         +32.7         +9.5          +20.6
-fast             +23.7         +13.3         +12.3         +10.1
+slow             +46.7         +20.7         -3.1          +18.9
+fast             +18.5         +10.7         +2.6          +9.8
 ================ ============= ============= ============= =============
 
-Flat timing still meets. The worst flat setup slack into an engine is +14.0 ps (``u_engine7``, slow) and the
-worst flat hold slack +29.5 ps (``u_engine6``, fast). The top's flow repairs setup with 50 ps more uncertainty
+The worst flat setup slack into an engine is +20.8 ps
+(``u_engine7``, slow), and the worst flat hold slack into one +29.4 ps (``u_engine6``, fast). The top's flow repairs setup with 50 ps more uncertainty
 at the engine clock pins for the same reason. Until the models agree, the block must be timed flat for sign-off:
 read both netlists and the top's SPEF, read the engine's SPEF once for each of ``u_engine0`` to ``u_engine7``
 with ``read_spef -path``, and read the SDC of the mode and corner.
 
 The LEF matches the GDS in its outline, its 225 pin names, the side and shape of its 223 signal pins (all on the
 north edge, on M5), its power pins (86 straps on M6) and its layers (M1 to M6 only). Its M5 obstruction stops
-0.204 um below the pins to leave access, and six pin nets (``out_tag[5]``, ``out_tag[6]``, ``stat_idle``,
-``llr_data[91]``, ``llr_tag[6]``, ``llr_tag[7]``) have short M5 wires in that band that reach their pins through
-M4, 0.016 um2 in all, which no obstruction covers. In the delivered top no top-level M5 wire lies within 40 nm
-of them (measured on the GDS of run *cluster route 8*), and LVS of the top passed.
+0.204 um below the pins to leave access, and four short pieces of the engine's M5 wiring in that band, between
+x = 60.8 and 81.3 um, 0.011 um2 in all, lie under no obstruction or pin (run *release 2*; six pin nets' wires,
+0.016 um2, in run *handoff trial 1*). LVS of the top passed in run *release 2*. No check of top-level M5 near
+those pieces was made on that layout.
 
 Open items
 ----------
