@@ -15,7 +15,7 @@ engine release run (``-j 6 --release``)     26 minutes      SIGNOFF FAIL: 27 pas
 top, synthesis to GDS and bump map          69 minutes      beside the engine's sign-off; no router violation
 top sign-off (``-j 8 --record``)            105 minutes     SIGNOFF FAIL: 26 passed; failed: slack; open: electrical,
                                                             levels (104 minutes of it in DRC, 864 windows)
-top release run (``-j 6 --release``)        see below       beside the project's checks
+top release run (``-j 6 --release``)        121 minutes     SIGNOFF FAIL: 27 passed; failed: slack, electrical, levels
 project's checks (``make checks``)          62 minutes      FLAT_JOBS=1 beside the top's release run; FAIL
 =========================================== =============== ===========================================================
 
@@ -27,6 +27,11 @@ Verdict lines
     SIGNOFF OPEN ldpc_engine (not signed off): 26 passed; open: mutants, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL ldpc_engine (not signed off): 27 passed; failed: mutants, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF FAIL ldpc_cluster (not signed off): 26 passed; failed: slack; open: electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL ldpc_cluster (not signed off): 27 passed; failed: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The last line is the top's release run, where ``record`` passed and the pending rows count for nothing. The
+whole run took 6 hours 48 minutes, from 15:19 to 22:06, and ``make`` ended with an error, as it must with
+failed checks.
 
 The engine's figures are those of run *engine signoff 9* to the last digit (setup +6.1 ps, hold +8.2 ps, 3 data
 slew pins at FF, mutants 25 of 30, power 113.36 mW), and so is its flat timing (insertion 301.4 ps, skew

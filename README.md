@@ -11,7 +11,8 @@ levels from an empty build folder at that commit and ran every check (run *relea
 OPEN: 26 checks passed and none failed, with its mutant draw (25 of 30) and 3 data slew pins at FF (over by at
 most 1.1 ps) open on their pending rows; its release run fails on those two. The top fails: 26 checks passed,
 one output path misses setup by 0.013 ps at aged SS, 8 data slew pins are over the limit at SS (the worst
-174.1 ps), and the levels check waits on the engine.
+174.1 ps), and the levels check waits on the engine; its release run fails on those three (27 passed). The
+run took 6 hours 48 minutes.
 
 Two chain changes came after the release run and have not yet been built by `make signoff`: the post-route
 repair stage in the top's chain, with the ECO stage's slew swaps reaching the drivers of ports, and a wider
@@ -63,7 +64,7 @@ signoff 9*, and its figures are the same.
 | engine outline | goal on die_area_um2, at most 35,400 um2 | 152.6 x 230.6 um, 35,187 um2 | release 2 |
 | top die | goal on die_area_um2, bounding box at most 425,500 um2 | 345,514 um2 (bounding box 423,345 um2) | release 2 |
 | DRC, LVS, routing | no marker outside the stock rules, clean | pass at both levels | release 2 |
-| sign-off, both levels | SIGNOFF PASS | engine OPEN, its release run FAIL; top FAIL (slack), open electrical and levels | release 2 |
+| sign-off, both levels | SIGNOFF PASS | engine OPEN, its release run FAIL; top FAIL (slack), open electrical and levels, its release run FAIL | release 2 |
 
 The runs are recorded in
 [runs/runs.rst](runs/runs.rst). The design is twice the planned size (the design specification's Size section
