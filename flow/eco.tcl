@@ -41,7 +41,12 @@ global_route -start_incremental
 if {[info procs eco_level_clocks] ne ""} {
     eco_level_clocks
 }
-repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100
+# Setup margin of the swaps. The top's margin covers what its own timing reads better than the
+# checks do on its output paths: sign-off read out_valid_reg to out_last 5.2 ps worse than this stage
+# (-0.013 ps against +5.2 ps), and flat timing through both netlists read it 15.5 ps worse than
+# sign-off, for a cause not yet found (run release 2).
+set eco_setup_margin [dict get {ldpc_engine 5 ldpc_cluster 25} $design]
+repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -repair_tns 100
 
 # The resizer's swaps follow its equivalent cells, which join a hold buffer (HB4xp67) to a plain
 # one (BUFx4). A swap to another cell is taken back to the old cell in the new flavour.
