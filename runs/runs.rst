@@ -49,14 +49,14 @@ cluster route 8, dispatch  cluster    eco      +6.6    0        +32.3      0    
 engine eco 2, slew trial   engine     eco      +5.0    0        +27.8      n/a   n/a                    engine_eco_2.rst
 cluster signoff 6, two     cluster    signoff  +7.9    0        +35.8      0     2,871 um2              cluster_signoff_6.rst
 engine signoff 6, mutants  engine     signoff  n/a     n/a      n/a        n/a   n/a                    engine_signoff_6.rst
-engine signoff 7, bench     engine     signoff  n/a     n/a      n/a        n/a   n/a                    engine_signoff_7.rst
+engine signoff 7, bench    engine     signoff  n/a     n/a      n/a        n/a   n/a                    engine_signoff_7.rst
 handoff trial 1            both       handoff  n/a     n/a      n/a        n/a   n/a                    handoff_trial_1.rst
 engine cts 2, trials       engine     cts      n/a     n/a      n/a        n/a   n/a                    engine_cts_2.rst
 cluster grid 2, trial      cluster    route    -75.2   -677.5   +23.5      0     n/a                    cluster_grid_2.rst
 engine route 3, own tree   engine     eco      +6.1    0        -4.9       0     9,840 um2 (48.79%)     engine_route_3.rst
 engine signoff 8           engine     signoff  +6.1    0        -2.3       0     9,677 um2              engine_signoff_8.rst
 engine cts 3, repeater     engine     global   +3.4    0        -7.0       0     n/a                    engine_cts_3.rst
-cluster signoff 7, func   cluster    signoff  n/a     n/a      n/a        n/a   n/a                    cluster_signoff_7.rst
+cluster signoff 7, func    cluster    signoff  n/a     n/a      n/a        n/a   n/a                    cluster_signoff_7.rst
 cluster route 9, rebuilt   cluster    eco      +16.9   0        -5.0       0     n/a                    cluster_route_9.rst
 cluster signoff 8, timing  cluster    signoff  +16.9   0        +4.7       0     n/a                    cluster_signoff_8.rst
 engine eco 3, post-route   engine     eco      +5.1    0        +4.6       0     n/a                    engine_eco_3.rst
@@ -68,4 +68,5 @@ cluster route 10, by hand  cluster    signoff  +16.4   0        +17.9      0    
 cluster eco 2, post-route  cluster    signoff  +14.0   0        +17.9      0     n/a                    cluster_eco_2.rst
 engine eco 4, margin       engine     signoff  +5.4    0        +7.1       0     n/a                    engine_eco_4.rst
 release 2, make signoff    both       signoff  -0.013  -0.013   +8.2       0     2,912 um2 (top)        release_2.rst
+closure 1, make signoff    both       signoff  +27.0   0        +23.4      0     2,929 um2 (top)        closure_1.rst
 ========================== ========== ======== ======= ======== ========== ===== ====================== ==========================================

@@ -2,31 +2,31 @@ name,figure,value
 ldpc_cluster,bench_decodes_per_us,0.1552
 ldpc_cluster,bench_iteration_cycles,13869
 ldpc_cluster,bench_stall_cycles,375
-ldpc_cluster,cell_area_um2,2911.7
+ldpc_cluster,cell_area_um2,2928.63
 ldpc_cluster,core_area_um2,421902
 ldpc_cluster,die_area_um2,423345
 ldpc_cluster,excepted_endpoints,292
 ldpc_cluster,exceptions,14
-ldpc_cluster,hold_slack_ns,0.017996
+ldpc_cluster,hold_slack_ns,0.023366
 ldpc_cluster,max_delays_ns,1
 ldpc_cluster,period_ns,1
-ldpc_cluster,power_mw,915.845
-ldpc_cluster,setup_slack_ns,-1.3e-05
+ldpc_cluster,power_mw,916.36
+ldpc_cluster,setup_slack_ns,0.027049
 ldpc_cluster,synth_cells,10035
 ldpc_cluster,timed_endpoints,13088
-ldpc_cluster,wire_length_um,338474
+ldpc_cluster,wire_length_um,346931
 ldpc_engine,bench_decodes_per_us,0.0321
 ldpc_engine,bench_iteration_cycles,13862
 ldpc_engine,bench_stall_cycles,375
-ldpc_engine,cell_area_um2,9648.84
+ldpc_engine,cell_area_um2,9689.46
 ldpc_engine,core_area_um2,34774.8
 ldpc_engine,die_area_um2,35187.4
 ldpc_engine,excepted_endpoints,0
 ldpc_engine,exceptions,2
-ldpc_engine,hold_slack_ns,0.008205
+ldpc_engine,hold_slack_ns,0.007101
 ldpc_engine,period_ns,1
-ldpc_engine,power_mw,113.36
-ldpc_engine,setup_slack_ns,0.006119
+ldpc_engine,power_mw,113.429
+ldpc_engine,setup_slack_ns,0.005439
 ldpc_engine,synth_cells,54309
 ldpc_engine,timed_endpoints,40364
-ldpc_engine,wire_length_um,566697
+ldpc_engine,wire_length_um,566475
