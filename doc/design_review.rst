@@ -35,7 +35,8 @@ Testbench runs are named by their plusargs (``+test=NAME``), and physical checks
      - cell counts at first synthesis and after placement, utilization script (run *engine route 1*: 51.2%;
        run *engine route 2*, with the cells grown by 1.29: 45.69%; run *engine signoff 9*, with each bank's
        registers kept and the outline held at its size of RTL freeze by the die area goal: 73,368 placed cells
-       and 48.65%, the same in run *release 2*, open)
+       and 48.65%, the same in run *release 2*; run *closure 1*, with the post-route repair stage's 395 cells: 48.85%,
+       open)
    * - R3
      - At 1.8 W/mm2 with each rail's bumps 50 um apart, the top's drop scales to 1.8% to 3.7% against its 1.5%
        share.
@@ -46,7 +47,8 @@ Testbench runs are named by their plusargs (``+test=NAME``), and physical checks
        M5 straps every 2.7 um: 0.30%, closed in the engine; the top in run *cluster signoff 2*: 2.42% and
        2.82%; run *cluster signoff 4*, with M7 every 1.35 um over the engines and 2.0 um M8/M9 straps every
        3 um: 1.05% and 1.28%, closed at the top, and the same in run *cluster signoff 6*; run *engine signoff
-       9*: 0.36%; run *release 2*: 0.36% in the engine, 1.12% and 1.36% at the top)
+       9*: 0.36%; run *release 2*: 0.36% in the engine, 1.12% and 1.36% at the top; run *closure 1*: 0.36%, 1.12%
+       and 1.36%)
    * - R4
      - With a two-flop reset synchronizer, a write in the first cycle after ``fab_rst_n`` ends completes with
        OKAY and changes nothing, and a read returns zero.
@@ -220,4 +222,4 @@ Testbench runs are named by their plusargs (``+test=NAME``), and physical checks
        the trunk's nets had stopped global routing with overflow.
      - the top's slack check (run *cluster signoff 3*; run *cluster route 10*, the top on the fourth engine
        layout: hold +17.9 ps at FF in sign-off's timing checks; run *release 2*, the top rebuilt by ``make
-       signoff``: hold +18.0 ps, closed)
+       signoff``: hold +18.0 ps, closed; run *closure 1*: +23.4 ps)

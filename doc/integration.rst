@@ -350,6 +350,11 @@ engine Liberty models                      optimistic by up to 46.7 ps into the 
 engine LEF                                 four short M5 wires outside the obstructions (0.011 um2)       *release 2*
 ========================================== ============================================================== ==========================
 
-The chain after the release runs the post-route repair stage at both levels, with a wider margin, and the
-ECO stage's slew swaps reach the drivers of ports; in trials on earlier layouts no data slew pin was left over
-the limit at either level (runs *cluster eco 2* and *engine eco 4*). No ``make signoff`` has built it yet.
+The chain after the release runs the post-route repair stage at both levels, with a wider margin, the ECO
+stage's slew swaps reach the drivers of ports, and the top's swaps take a 25 ps setup margin. ``make signoff``
+built it from an empty folder at commit f1d231d (run *closure 1*, not a release, and no hand-off was built from
+it): the engine signed off OPEN with only its mutant draw open, and the top OPEN with only its levels check
+open, no check of either level failing. The top's setup was +27.0 ps and hold +23.4 ps, no data slew pin was
+over the limit at either level, and flat timing through both netlists met setup (+5.4 ps) and hold (+7.1 ps).
+The clock items of the table stay open there: skew through both levels 137.3 ps, the trunk 222.9 to 226.3 ps,
+the engine share 296.2 ps, clock wire below its layers 9.42% and 6.73%, and the engine's utilization 48.85%.

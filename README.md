@@ -7,66 +7,67 @@ partition with twelve SRAM macros, and a top level hands codewords to free engin
 and holds the AHB-Lite registers.
 
 **Release 1.0 is commit 1392f7c. The design is not signed off.** One `make signoff RELEASE=1` rebuilt both
-levels from an empty build folder at that commit and ran every check (run *release 2*). The engine signs off
-OPEN: 26 checks passed and none failed, with its mutant draw (25 of 30) and 3 data slew pins at FF (over by at
-most 1.1 ps) open on their pending rows; its release run fails on those two. The top fails: 26 checks passed,
-one output path misses setup by 0.013 ps at aged SS, 8 data slew pins are over the limit at SS (the worst
-174.1 ps), and the levels check waits on the engine; its release run fails on those three (27 passed). The
-run took 6 hours 48 minutes.
+levels from an empty build folder at that commit and ran every check (run *release 2*). The engine signed off
+OPEN, with its mutant draw (25 of 30) and 3 data slew pins at FF open; the top failed, on one output path that
+missed setup by 0.013 ps at aged SS, with 8 data slew pins and the levels check open. The run took 6 hours 48
+minutes.
 
-Two chain changes came after the release run and have not yet been built by `make signoff`: the post-route
-repair stage in the top's chain, with the ECO stage's slew swaps reaching the drivers of ports, and a wider
-selection margin in that stage. In trials on the earlier layouts they left no data slew pin over the limit at
-either level (runs *cluster eco 2* and *engine eco 4*).
+**The latest build is run *closure 1*, commit f1d231d** (one `make signoff` from an empty build folder, with
+the pending rows of commit 97a9422, which differs from it in signoff/pending alone). It is the first to build
+the post-route repair stage at both levels and the top's 25 ps setup margin in the ECO stage. The engine signs
+off OPEN: 27 checks passed and none failed, with only its mutant draw (25 of 30) open. The top signs off OPEN:
+28 checks passed and none failed, with only the levels check open, since it waits on the engine's PASS. Flat
+timing through both netlists now meets setup (+5.4 ps) and hold (+7.1 ps); the clock skew through both levels
+(137.3 ps at aged SS against 100 ps), the trunk and engine shares of insertion, the clock wire below its
+layers and the engine's utilization stay open.
 
-![Top routed](runs/release_2_top.png)
+![Top routed](runs/closure_1_top.png)
 
-The routed top of run *release 2*: the south row of five engines, the north row of three mirrored engines
+The routed top of run *closure 1*: the south row of five engines, the north row of three mirrored engines
 west of the notch, and the spine between them with the dispatch, collection and register logic.
 
-![Engine routed](runs/release_2_engine.png)
+![Engine routed](runs/closure_1_engine.png)
 
-The routed engine of run *release 2*: five posterior banks in the north row, five message banks in the south
+The routed engine of run *closure 1*: five posterior banks in the north row, five message banks in the south
 row, the register files in the central column, and the compute cross between them.
 
 ## Targets and results
 
 Figures are at aged SS (0.63 V, 100 C, 4% aging on top of 5% OCV) and rest on the SRAM macros' typical-only
-views, so every timing figure is an estimate. Every figure comes from run *release 2* (commit 1392f7c) unless
-its row names another run. The engine's layout in that run is byte-identical to that of run *engine
-signoff 9*, and its figures are the same.
+views, so every timing figure is an estimate. The third column comes from run *closure 1* (commit f1d231d),
+the fourth from the release run, run *release 2* (commit 1392f7c).
 
-| target | limit | measured | run |
+| target | limit | run *closure 1* | run *release 2* |
 |---|---|---|---|
-| engine setup, `dec_clk` 1.0 GHz, routed | WNS >= 0 | +6.1 ps | release 2 |
-| engine hold, routed | WNS >= 0 | +8.2 ps (FF) | release 2 |
-| engine clock insertion and skew, flat | 600 ps and 100 ps | 301.4 ps and 94.7 ps (skew with CRPR; 71.2 ps TT, 61.7 ps FF) | release 2 |
-| engine share of insertion | 250 ps | 295.7 ps | release 2 |
-| engine clock slew at TT | 60 ps | 52.9 ps | release 2 |
-| engine data slew | 90 ps | 3 pins over at FF, worst 91.1 ps; none at SS or TT | release 2 |
-| top setup, routed | WNS >= 0 | -0.013 ps, one output (`out_last`) | release 2 |
-| top hold, routed | WNS >= 0 | +18.0 ps (FF) | release 2 |
-| top data slew | 90 ps | 8 pins over at SS, worst 174.1 ps | release 2 |
-| top clock slew at TT and port skew | 60 ps and 50 ps | 20.5 ps and 14.0 ps | release 2 |
-| top flat timing, both netlists | WNS >= 0 | setup -15.5 ps (`out_last`, func SS), hold +8.2 ps (FF) | release 2 |
-| top trunk at the engine pins, aged SS, flat | 200 ps, skew share 16 ps | 228.8 to 232.2 ps, skew share 26.5 ps | release 2 |
-| clock insertion and skew through both levels, flat | 600 ps and 100 ps | 525.6 ps and 138.8 ps (CRPR; 103.0 ps TT, 98.5 ps FF) | release 2 |
-| iteration cycles (workload run) | at most 15,000 | 13,869 (cluster bench), 13,862 (engine bench) | release 2 |
-| engine utilization | 45 to 47% | 48.65% at the outline of RTL freeze | release 2 |
-| SLVT share of placed cells | at most 32% | 12.5% engine, 6.6% top | release 2 |
-| scan chains | about 1,000 flip-flops | 892 or 893 (engine), 802 or 803 and 264 (top) | release 2 |
-| engine cells | plan: 27,000 placed | 54,309 at synthesis, 73,368 placed | release 2 |
-| clock wire below its layers | at most 5% | 9.44% engine, 10.43% top | release 2 |
-| static IR drop | 2% per rail: 0.5% engine, 1.5% top | 0.36% engine; top 1.12% (VDD) and 1.36% (VSS); both at the engines at most 1.42% (estimate) | release 2 |
-| power, workload at TT | none | 113.4 mW an engine, 915.8 mW the cluster | release 2 |
-| line and branch coverage | at least 90% | engine 98.50% and 98.59%; top 98.97% and 99.04% | release 2 |
-| mutants caught | 85% of 30, 70% of 20 in control | engine 83.3% and 90%; top 100% and 95% | release 2 |
-| engine outline | goal on die_area_um2, at most 35,400 um2 | 152.6 x 230.6 um, 35,187 um2 | release 2 |
-| top die | goal on die_area_um2, bounding box at most 425,500 um2 | 345,514 um2 (bounding box 423,345 um2) | release 2 |
-| DRC, LVS, routing | no marker outside the stock rules, clean | pass at both levels | release 2 |
-| sign-off, both levels | SIGNOFF PASS | engine OPEN, its release run FAIL; top FAIL (slack), open electrical and levels, its release run FAIL | release 2 |
+| engine setup, `dec_clk` 1.0 GHz, routed | WNS >= 0 | +5.4 ps | +6.1 ps |
+| engine hold, routed | WNS >= 0 | +7.1 ps (FF) | +8.2 ps (FF) |
+| engine clock insertion and skew, flat | 600 ps and 100 ps | 301.8 ps and 97.0 ps (skew with CRPR; 72.5 ps TT, 62.6 ps FF) | 301.4 ps and 94.7 ps |
+| engine share of insertion | 250 ps | 296.2 ps | 295.7 ps |
+| engine clock slew at TT | 60 ps | 51.7 ps | 52.9 ps |
+| engine data slew | 90 ps | none over; worst 83.2 ps (SS) | 3 pins over at FF, worst 91.1 ps |
+| top setup, routed | WNS >= 0 | +27.0 ps (func SS, `u_dispatch` to `scan_out[82]`) | -0.013 ps, one output (`out_last`) |
+| top hold, routed | WNS >= 0 | +23.4 ps (FF) | +18.0 ps (FF) |
+| top data slew | 90 ps | none over; worst `scan_out[24]` 86.3 ps (SS) | 8 pins over at SS, worst 174.1 ps |
+| top clock slew at TT and port skew | 60 ps and 50 ps | 41.0 ps and 22.1 ps | 20.5 ps and 14.0 ps |
+| top flat timing, both netlists | WNS >= 0 | setup +5.4 ps (in `u_engine2`, func SS), hold +7.1 ps (FF) | setup -15.5 ps (`out_last`), hold +8.2 ps |
+| top trunk at the engine pins, aged SS, flat | 200 ps, skew share 16 ps | 222.9 to 226.3 ps, skew share 25.5 ps | 228.8 to 232.2 ps, 26.5 ps |
+| clock insertion and skew through both levels, flat | 600 ps and 100 ps | 519.9 ps and 137.3 ps (CRPR; 101.2 ps TT, 101.7 ps FF) | 525.6 ps and 138.8 ps |
+| iteration cycles (workload run) | at most 15,000 | 13,869 (cluster bench), 13,862 (engine bench) | 13,869 and 13,862 |
+| engine utilization | 45 to 47% | 48.85% at the outline of RTL freeze | 48.65% |
+| SLVT share of placed cells | at most 32% | 12.8% engine, 6.6% top | 12.5% and 6.6% |
+| engine cells | plan: 27,000 placed | 54,309 at synthesis, 73,713 placed | 54,309 and 73,368 |
+| clock wire below its layers | at most 5% | 9.42% engine, 6.73% top | 9.44% and 10.43% |
+| static IR drop | 2% per rail: 0.5% engine, 1.5% top | 0.36% engine; top 1.12% (VDD) and 1.36% (VSS); both at the engines at most 1.43% (estimate) | 0.36%; 1.12% and 1.36%; 1.42% |
+| power, workload at TT | none | 113.4 mW an engine, 916.4 mW the cluster | 113.4 mW and 915.8 mW |
+| line and branch coverage | at least 90% | engine 98.50% and 98.59%; top 98.97% and 99.04% | engine 98.50% and 98.59%; top 98.97% and 99.04% |
+| mutants caught | 85% of 30, 70% of 20 in control | engine 83.3% and 90%; top 100% and 95% | engine 83.3% and 90%; top 100% and 95% |
+| engine outline | goal on die_area_um2, at most 35,400 um2 | 152.6 x 230.6 um, 35,187 um2 | the same |
+| top die | goal on die_area_um2, bounding box at most 425,500 um2 | 345,514 um2 (bounding box 423,345 um2) | the same |
+| DRC, LVS, routing | no marker outside the stock rules, clean | pass at both levels | pass at both levels |
+| sign-off, both levels | SIGNOFF PASS | engine OPEN (mutants); top OPEN (levels) | engine OPEN, top FAIL (slack); release runs FAIL |
 
-The runs are recorded in
+The scan chains hold 892 or 893 flip-flops in the engine and 802 or 803 and 264 at the top, the same in both
+runs (the scan stage's logs). The runs are recorded in
 [runs/runs.rst](runs/runs.rst). The design is twice the planned size (the design specification's Size section
 gives the counts and their causes).
 
@@ -79,41 +80,35 @@ four-state reset check (every register read and `irq` known after each reset alo
 shift check, coverage, and both levels routed to GDS with no router violation. The interface cases that the
 bench could not reach before are tested: two engines finishing in one `dec_clk` cycle (cap run), and an
 IRQ_STATUS write and counter reads meeting an event (unit bench). The clock skew script measures what the
-specification defines, the worst pair with the shared path's derate removed. In run *release 2* every check of
-the engine passed but the mutant draw and data slew at FF, and every check of the top passed but slack (one
-output by 13 fs), data slew and levels: hold in every mode and corner, clock slew and port skew, IR drop,
+specification defines, the worst pair with the shared path's derate removed. In run *closure 1* every check of
+the engine passed but its mutant draw, data slew included, and every check of the top passed but levels, which
+waits on the engine: setup and hold in every mode and corner, data and clock slew, port skew, IR drop,
 routing, DRC, LVS, equivalence, power, gate-level simulation, crossings, coverage, the mutant draw and the
-constraint checks. The engine's flat insertion and skew meet their limits. Each bank keeps its own address
+constraint checks. The project's flat timing of the top through both netlists meets setup and hold in every
+mode and corner, and the engine's flat insertion and skew meet their limits. Each bank keeps its own address
 and write-data registers beside its macro. The top's final grid is built by the pdn stage (*cluster grid 2*);
 the ECO stage swaps only flavours of the same cell.
 
+
 Open, and listed in signoff/pending where the sign-off command judges it:
 
-- the engine: 3 data slew pins at FF, over the 90 ps limit by 0.9 to 1.1 ps, all on one 26-sink net that the
-  post-route repair stage left alone and the full route after it made longer (the wider margin after the
-  release closed them in run *engine eco 4*); its mutant draw (25 of 30 against 85%; reasoning from the RTL
+- the engine's mutant draw: 25 of 30 against 85% (runs *release 2* and *closure 1*); reasoning from the RTL
   and a side-by-side comparison over 74 seeded runs, not a proof, find none of the five survivors visible at
-  an engine port);
-- the engine's clock tree: share 295.7 ps against the plan's 250 ps at aged SS; 9.44% of its clock wire below
-  M5 against 5%; utilization 48.65% against the plan's 45 to 47%, at the outline that the specification's die
-  area goal fixes;
-- the top's setup: `out_valid_reg` to `out_last` misses its 500 ps output budget by 0.013 ps at func SS in
-  sign-off and by 15.5 ps in the project's flat timing, through a hold buffer and three wire repeaters, where
-  the flow's own timing read +5.2 ps for the worst path and left it alone; the cause of the 15.5 ps between
-  the two readings of a path inside the top has not been found;
-- the top's data slew: 8 pins at SS, the worst the inputs of repeaters at the ends of long nets that the
-  router laid on M2, and `scan_out` ports with distant LVT drivers; the top's chain has no post-route repair in
-  the release (run *cluster eco 2* shows the stage and the port swaps closing it on the earlier layout);
-- the top's clock: the trunk reaches the engine pins at 228.8 to 232.2 ps flat against its 200 ps share, and
-  skew through both levels is 138.8 ps at aged SS and 103.0 ps at TT against 100 ps, with insertion passing at
-  525.6 ps; the engine trees take 293.1 to 293.4 ps of it against their 250 ps share. A wide rule on the trunk
-  assigned after global routing took the slowest line of an earlier layout from 249.0 to 212.2 ps but put more
-  clock wire below M6 (run *cluster trunk 1*), and assigned before it, it stopped the global router (run
-  *cluster grid 2*). 10.43% of the top's clock wire lies below M6;
+  an engine port;
+- the engine's clock tree: share 296.2 ps against the plan's 250 ps at aged SS; 9.42% of its clock wire below
+  M5 against 5%; utilization 48.85% against the plan's 45 to 47%, at the outline that the specification's die
+  area goal fixes (the post-route repair stage's 395 cells took it from 48.65%);
+- the top's clock: the trunk reaches the engine pins at 222.9 to 226.3 ps flat against its 200 ps share, and
+  skew through both levels is 137.3 ps at aged SS, 101.2 ps at TT and 101.7 ps at FF against 100 ps, with
+  insertion passing at 519.9 ps; the engine trees take 293.5 to 293.9 ps of it against their 250 ps share. A
+  wide rule on the trunk assigned after global routing took the slowest line of an earlier layout from 249.0
+  to 212.2 ps but put more clock wire below M6 (run *cluster trunk 1*), and assigned before it, it stopped the
+  global router (run *cluster grid 2*). 6.73% of the top's clock wire lies below M6 against 5%;
 - the engine's Liberty views read up to 46.7 ps more setup slack than flat timing on paths into an engine at
-  SS and up to 20.7 ps more hold slack (the hand-off of run *release 2*), and sign-off's timing of the top rests
-  on them, so the project's flat timing through both netlists stands beside it; the engine's abstract leaves
-  short M5 wires (4 pieces, 0.011 um2) under no obstruction, since a notch per pin took the top's pin access away from `dec_clk` (DRT-0073);
+  SS and up to 20.7 ps more hold slack (the hand-off of run *release 2*; no hand-off was built from run
+  *closure 1*), and sign-off's timing of the top rests on them, so the project's flat timing through both
+  netlists stands beside it; the engine's abstract leaves short M5 wires (4 pieces, 0.011 um2) under no
+  obstruction, since a notch per pin took the top's pin access away from `dec_clk` (DRT-0073);
 - the first-reset flag of the units' assertions is repeated in six engine modules and `out_collect` (eight
   lines each), so that each block of assertions stands whole under `ifndef SYNTHESIS`.
 
@@ -121,17 +116,24 @@ Weaknesses found on the way, not judged by sign-off:
 
 - the top's mutant check (30 of 30, 19 of 20) leaves `third_valid && third_side.feed` stuck at 1 in
   `vn_unit`'s push as the one survivor; the check's equivalence proof was stopped by its memory guard in both
-  top runs of run *release 2*, and reasoning from the RTL, not a proof, holds that the mutant arises only after
-  a reset cuts a feed in flight, while the datapath clock is gated off;
+  top runs of run *release 2* and again in run *closure 1*, and reasoning from the RTL, not a proof, holds
+  that the mutant arises only after a reset cuts a feed in flight, while the datapath clock is gated off;
 - the event crossing counts two events of one engine only when they are at least seven `dec_clk` cycles
   apart; the engines' results are at least 73 cycles apart, but the engine's port table does not state it and
   no assertion checks it. Near the release of `fab_rst_n` a metastable sample can count a fail without its
   done, and the interface does not state the clock ratio that the pulse crossing needs (design review R6);
 - the engine's global route does not converge by itself: its repair rounds left 40 pins over the slew limit
-  for the post-route repair stage, which routes every net of the engine again (about 30 minutes);
+  for the post-route repair stage, which routes every net of the engine again (38 minutes in run *closure 1*);
+- the project's flat timing and sign-off reference the top's `dec_clk` port budgets to different registers:
+  the SDC's `at_mean_arrival` chooses the register nearest the mean arrival among all sinks of the netlist that
+  it is given, so flat timing chose `u_engine0/u_row_ctrl.beat_word[33]_reg` (469.0 ps at aged SS, sharing only
+  the root with the top's registers) where sign-off chose `u_collect.u_port_buffer.skid_data[75]_reg` (run
+  *closure 1*, from a diagnostic session of the flat script). The two therefore read the top's port paths
+  differently; that this made the 15.5 ps on `out_last` in run *release 2* was not measured on that layout;
 - the top's DRC on 864 windows ends 104 minutes into its 105-minute sign-off, and sets its length;
 - the engine's stamps cover the shared global route script, so any edit to it rebuilds the engine too;
-- CI takes about 24 minutes against an aim of 20, set by the top mutant check's equivalence proof;
+- CI takes 24 to 28 minutes against an aim of 20 (27 minutes 19 seconds on the last landing before run *closure
+  1*), set by the top mutant check's equivalence proof;
 - the unit benches under tests/top and the engine-level bench repeat the register block's instance, clocks,
   AHB master tasks and engine port lists of one another (the `duplicates` tool lists them), since each bench
   is a standalone top.
@@ -201,7 +203,7 @@ setup in up to three rounds after its routes are redone. At both levels a post-r
 (`flow/eco_slew.tcl`) then buffers the nets within 15 ps of the data slew limit and the paths under 5 ps of
 hold against the extracted routed layout, and routes every net again on its guides (release 1.0 ran it in the
 engine only, with a 5 ps margin). The ECO stage swaps cells to other flavours of the same cell against the
-extracted routed database, faster for setup and for the drivers of pins and ports over the slew limit and
+extracted routed database, faster for setup (with a margin of 5 ps in the engine and 25 ps at the top) and for the drivers of pins and ports over the slew limit and
 slower on the data paths of hold misses, and changes no wire; at the top it first balances the `dec_clk`
 trunk's lines the same way.
 The final netlist comes from it. `make signoff` rebuilds both levels to GDS at a pinned eight threads, runs
