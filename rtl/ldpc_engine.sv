@@ -100,7 +100,6 @@ module ldpc_engine
     logic [SYMBOL_BITS-1:0] load_symbol;
     logic                   parity_clear;
     logic                   read_valid;
-    logic                   read_feed;
     logic                   read_forward;
     logic                   read_second;
     logic [SYMBOL_BITS-1:0] read_symbol;
@@ -110,8 +109,9 @@ module ldpc_engine
     logic [5:0]             slot;
     logic [2:0]             phase;
     logic                   recursion_init;
-    logic                   decision_valid;
-    logic [3:0]             decision;
+    logic [BANKS-1:0]       unload_request;
+    logic [BANKS*8-1:0]     unload_address;
+    logic [BANKS*4-1:0]     unload_decisions;
     logic                   datapath_busy;
     logic                   parity_busy;
     logic                   parity_satisfied;
@@ -130,7 +130,6 @@ module ldpc_engine
         .load_symbol      (load_symbol),
         .parity_clear     (parity_clear),
         .read_valid       (read_valid),
-        .read_feed        (read_feed),
         .read_forward     (read_forward),
         .read_second      (read_second),
         .read_symbol      (read_symbol),
@@ -141,8 +140,9 @@ module ldpc_engine
         .phase            (phase),
         .recursion_init   (recursion_init),
         .decode_active    (decode_active),
-        .decision_valid   (decision_valid),
-        .decision         (decision),
+        .unload_request   (unload_request),
+        .unload_address   (unload_address),
+        .unload_decisions (unload_decisions),
         .datapath_busy    (datapath_busy),
         .parity_busy      (parity_busy),
         .parity_satisfied (parity_satisfied),
@@ -162,6 +162,7 @@ module ldpc_engine
     logic [BANKS-1:0]   message_request;
     logic               bank_write;
     logic [7:0]         bank_address;
+    logic [BANKS*8-1:0] posterior_address;
     logic [5*128-1:0]   posterior_data;
     logic [5*128-1:0]   message_data;
     logic [127:0]       write_posterior;
@@ -175,7 +176,7 @@ module ldpc_engine
             .rst   (rst),
             .req   (posterior_request[bank]),
             .write (bank_write),
-            .addr  (bank_address),
+            .addr  (posterior_address[8*bank +: 8]),
             .wdata (write_posterior),
             .rdata (posterior_data[128*bank +: 128])
         );
@@ -221,14 +222,16 @@ module ldpc_engine
         .clk               (core_clk),
         .rst               (rst),
         .read_valid        (read_valid),
-        .read_message      (read_feed),
         .read_symbol       (read_symbol),
         .write_valid       (write_request),
         .write_symbol      (write_request_symbol),
+        .unload_request    (unload_request),
+        .unload_address    (unload_address),
         .posterior_request (posterior_request),
         .message_request   (message_request),
         .write             (bank_write),
-        .address           (bank_address)
+        .address           (bank_address),
+        .posterior_address (posterior_address)
     );
 
     // variable nodes
@@ -253,14 +256,12 @@ module ldpc_engine
         .posterior_selected   (posterior_selected),
         .message_selected     (message_selected),
         .read_valid           (read_valid),
-        .read_feed            (read_feed),
         .read_forward         (read_forward),
         .read_second          (read_second),
         .read_symbol          (read_symbol),
         .read_layer           (read_layer),
         .read_exponent        (read_exponent),
-        .decision_valid       (decision_valid),
-        .decision             (decision),
+        .unload_decisions     (unload_decisions),
         .feed_valid           (feed_valid),
         .feed_forward         (feed_forward),
         .feed_vector          (feed_vector),

@@ -1,5 +1,7 @@
 // We sequence a codeword through the engine: load at one symbol a cycle, iterations of
 // 48 row pairs in windows of 8 cycles, the parity decision, and the unload of 72 beats.
+// The unload reads the five posterior banks side by side, each through its own block columns,
+// and each bank keeps one column's hard decisions until both of its beats have left.
 // In every window the four feed reads for the next slot go out on odd cycles, and write-backs
 // take the even ones, so the banks never see two requests at once. Before the first pair of a
 // new layer we hold for the slots that the fixed schedule needs, so that no read of a symbol
@@ -27,7 +29,6 @@ module row_ctrl
 
     // bank reads
     output logic                   read_valid,
-    output logic                   read_feed,
     output logic                   read_forward,
     output logic                   read_second,
     output logic [SYMBOL_BITS-1:0] read_symbol,
@@ -41,9 +42,12 @@ module row_ctrl
     output logic                   recursion_init,
     output logic                   decode_active,
 
+    // unload reads, and the hard decisions that return five cycles later
+    output logic [BANKS-1:0]       unload_request,
+    output logic [BANKS*8-1:0]     unload_address,
+    input  logic [BANKS*4-1:0]     unload_decisions,
+
     // returns
-    input  logic                   decision_valid,
-    input  logic [3:0]             decision,
     input  logic                   datapath_busy,
     input  logic                   parity_busy,
     input  logic                   parity_satisfied,
@@ -332,21 +336,14 @@ module row_ctrl
     assign feed_offset = feed_row + (feed_forward ? forward_shift : backward_shift);
     assign feed_exponent_sum = {2'b00, feed_forward ? forward_exponent : backward_exponent} + {1'b0, feed_row};
 
-    // unload reads, posteriors only
-    logic [10:0] unload_index;
-    logic        unload_read;
-    logic [1:0]  beats_reserved;
-    logic        beat_taken;
-    logic        last_taken;
+    // unload beats as the port takes them
+    logic beat_taken;
+    logic last_taken;
 
-    assign unload_read = state == UNLOAD && !framing_error && unload_index != 11'(SYMBOLS)
-                      && (unload_index[3:0] != 4'd0 || beats_reserved != 2'd2);
-
-    assign read_valid = feed_read || unload_read;
-    assign read_feed = state == DECODE;
+    assign read_valid = feed_read;
     assign read_forward = feed_forward;
     assign read_second = target_slot >= 6'(FIRST_MERGE_SLOT);
-    assign read_symbol = (state == DECODE) ? {feed_column, feed_offset} : unload_index;
+    assign read_symbol = {feed_column, feed_offset};
     assign read_layer = target_layer;
     assign read_exponent = 4'(feed_exponent_sum % 6'd15);
 
@@ -438,14 +435,93 @@ module row_ctrl
         end
     end
 
-    // unload: two beats at most between the reads and the port
-    logic [63:0] beat_word;
-    logic [3:0]  beat_fill;
-    logic        beat_full;
+    // Unload. Bank b reads block columns b, b + 5 and so on, one symbol a cycle, and shifts the
+    // hard decisions into the half of its buffer that the symbol's beat uses. A half is read
+    // again only after its beat has been loaded into the port register, and the beats leave in
+    // symbol order, so a bank that runs ahead waits for the others.
+    localparam int DECISION_LATENCY = 5;
+
+    logic [DECISION_LATENCY-1:0][BANKS-1:0] arrive_pipe;
+    logic [BANKS-1:0]       arrive;
+    logic [BANKS*2-1:0]     half_full;
+    logic [BANKS*128-1:0]   bank_words;
+
+    logic [2:0]  beat_bank;
+    logic        beat_half;
     logic [6:0]  beats_loaded;
-    logic        beat_complete;
     logic        beat_load;
-    logic        beat_start;
+
+    assign arrive = arrive_pipe[DECISION_LATENCY-1];
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_unload_bank
+        localparam logic [2:0] LAST_GROUP = 3'((COLUMNS - 1 - bank) / BANKS);
+
+        logic [2:0]  read_group;
+        logic [4:0]  read_offset;
+        logic        read_done;
+        logic [1:0]  half_free;
+        logic [4:0]  arrive_offset;
+        logic [63:0] low_word;
+        logic [63:0] high_word;
+        logic        beat_leaves;
+
+        assign unload_request[bank] = state == UNLOAD && !framing_error && !read_done
+                                   && (read_offset[3:0] != 4'd0 || half_free[read_offset[4]]);
+        assign unload_address[8*bank +: 8] = {read_group, read_offset};
+        assign bank_words[128*bank +: 128] = {high_word, low_word};
+        assign beat_leaves = beat_load && !framing_error && beat_bank == 3'(bank);
+
+        always_ff @(posedge clk) begin
+            if (state == REPORT) begin
+                read_group <= 3'd0;
+                read_offset <= 5'd0;
+                read_done <= 1'b0;
+                half_free <= 2'b11;
+                half_full[2*bank +: 2] <= 2'b00;
+                arrive_offset <= 5'd0;
+            end else begin
+                if (unload_request[bank]) begin
+                    read_offset <= read_offset + 5'd1;
+                    if (read_offset == 5'd31) begin
+                        read_group <= read_group + 3'd1;
+                        read_done <= read_group == LAST_GROUP;
+                    end
+                end
+                if (arrive[bank]) begin
+                    arrive_offset <= arrive_offset + 5'd1;
+                end
+                for (int half = 0; half < 2; half++) begin
+                    if (unload_request[bank] && read_offset == 5'(16 * half)) begin
+                        half_free[half] <= 1'b0;
+                    end else if (beat_leaves && beat_half == 1'(half)) begin
+                        half_free[half] <= 1'b1;
+                    end
+                    if (arrive[bank] && arrive_offset == 5'(16 * half + 15)) begin
+                        half_full[2*bank + half] <= 1'b1;
+                    end else if (beat_leaves && beat_half == 1'(half)) begin
+                        half_full[2*bank + half] <= 1'b0;
+                    end
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (arrive[bank] && !arrive_offset[4]) begin
+                low_word <= {unload_decisions[4*bank +: 4], low_word[63:4]};
+            end
+            if (arrive[bank] && arrive_offset[4]) begin
+                high_word <= {unload_decisions[4*bank +: 4], high_word[63:4]};
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            arrive_pipe <= '0;
+        end else begin
+            arrive_pipe <= {arrive_pipe[DECISION_LATENCY-2:0], unload_request};
+        end
+    end
 
     // The port's ready reaches only out_valid directly; the rest of the unload sees a taken
     // beat one cycle later.
@@ -457,10 +533,9 @@ module row_ctrl
         end
         last_taken <= out_last;
     end
-    assign beat_complete = decision_valid && beat_fill == 4'd15;
-    assign beat_start = unload_read && unload_index[3:0] == 4'd0;
+
     assign beat_load = state == UNLOAD && !out_valid
-                    && (framing_error ? beats_loaded != 7'(BEATS) : (beat_full || beat_complete));
+                    && (framing_error ? beats_loaded != 7'(BEATS) : half_full[2*beat_bank + 3'(beat_half)]);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -472,31 +547,18 @@ module row_ctrl
 
     always_ff @(posedge clk) begin
         if (state == REPORT) begin
-            unload_index <= 11'd0;
-            beats_reserved <= 2'd0;
-            beat_fill <= 4'd0;
-            beat_full <= 1'b0;
+            beat_bank <= 3'd0;
+            beat_half <= 1'b0;
             beats_loaded <= 7'd0;
-        end else begin
-            if (unload_read) begin
-                unload_index <= unload_index + 11'd1;
-            end
-            beats_reserved <= beats_reserved + 2'(beat_start) - 2'(beat_taken && !framing_error);
-            if (decision_valid) begin
-                beat_fill <= beat_fill + 4'd1;
-                beat_word <= {decision, beat_word[63:4]};
-            end
-            if (beat_complete && !beat_load) begin
-                beat_full <= 1'b1;
-            end else if (beat_load) begin
-                beat_full <= 1'b0;
-            end
-            if (beat_load) begin
-                beats_loaded <= beats_loaded + 7'd1;
+        end else if (beat_load) begin
+            beats_loaded <= beats_loaded + 7'd1;
+            beat_half <= !beat_half;
+            if (beat_half) begin
+                beat_bank <= (beat_bank == 3'(BANKS - 1)) ? 3'd0 : beat_bank + 3'd1;
             end
         end
         if (beat_load) begin
-            out_data <= framing_error ? 64'd0 : beat_full ? beat_word : {decision, beat_word[63:4]};
+            out_data <= framing_error ? 64'd0 : bank_words[128*beat_bank + 64*beat_half +: 64];
         end
     end
 
@@ -525,7 +587,11 @@ module row_ctrl
         end
     end
 
-    assert property (@(posedge clk) disable iff (rst || !reset_seen) !(decision_valid && beat_full));
+    // a bank's decisions never land in a half that still waits for its beat
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_unload_check
+        assert property (@(posedge clk) disable iff (rst || !reset_seen)
+                         !(arrive[bank] && half_full[2*bank + int'(g_unload_bank[bank].arrive_offset[4])]));
+    end
 `endif
 
     // The drain at the end of every iteration waits for the last write-backs and the parity

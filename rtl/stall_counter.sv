@@ -34,19 +34,8 @@ module stall_counter (
     logic        stable;
     logic [31:0] snapshot;
 
-    // The engines take their reset one edge after this unit, so after a one-cycle dec_rst_n the
-    // first stall sample would still be the engines' state from before it.
-    logic reset_tail;
-    logic count_reset;
-
     always_ff @(posedge dec_clk) begin
-        reset_tail <= dec_reset;
-    end
-
-    assign count_reset = dec_reset | reset_tail;
-
-    always_ff @(posedge dec_clk) begin
-        if (count_reset) begin
+        if (dec_reset) begin
             stall_q <= 8'h00;
             stall_sum <= 4'd0;
             total <= 32'd0;

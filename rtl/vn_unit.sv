@@ -19,16 +19,14 @@ module vn_unit
 
     // read tag, one cycle before the request reaches the banks
     input  logic                   read_valid,
-    input  logic                   read_feed,
     input  logic                   read_forward,
     input  logic                   read_second,
     input  logic [SYMBOL_BITS-1:0] read_symbol,
     input  logic [1:0]             read_layer,
     input  logic [3:0]             read_exponent,
 
-    // hard decisions of unload reads
-    output logic                   decision_valid,
-    output logic [3:0]             decision,
+    // hard decisions of every bank's read data, for the unload
+    output logic [BANKS*4-1:0]     unload_decisions,
 
     // normalized feed vectors, to the coefficient permutation
     output logic                   feed_valid,
@@ -93,7 +91,6 @@ module vn_unit
 
     // Tag of a read, carried beside the bank latency.
     typedef struct packed {
-        logic                   feed;
         logic                   forward;
         logic                   second;
         logic [SYMBOL_BITS-1:0] symbol;
@@ -113,7 +110,7 @@ module vn_unit
     end
 
     always_ff @(posedge clk) begin
-        tag_pipe <= {tag_pipe[2:0], read_feed, read_forward, read_second, read_symbol, read_layer, read_exponent};
+        tag_pipe <= {tag_pipe[2:0], read_forward, read_second, read_symbol, read_layer, read_exponent};
     end
 
     // read data of the bank that was addressed
@@ -145,13 +142,19 @@ module vn_unit
 
     assign posterior_decision = first_set(posterior_zero);
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            decision_valid <= 1'b0;
-        end else begin
-            decision_valid <= tag_valid[3] && !tag_pipe[3].feed;
+    // Unload reads go to all five banks at once, each at its own address.
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_unload_decision
+        logic [15:0] bank_zero;
+
+        always_comb begin
+            for (int entry = 0; entry < 16; entry++) begin
+                bank_zero[entry] = posterior_data[128*bank + 8*entry +: 8] == 8'd0;
+            end
         end
-        decision <= posterior_decision;
+
+        always_ff @(posedge clk) begin
+            unload_decisions[4*bank +: 4] <= first_set(bank_zero);
+        end
     end
 
     // old message of the read's layer, and the other two in layer order
@@ -250,7 +253,7 @@ module vn_unit
         if (rst) begin
             feed_in <= 1'b0;
         end else begin
-            feed_in <= tag_valid[2] && tag_pipe[2].feed;
+            feed_in <= tag_valid[2];
         end
     end
 
