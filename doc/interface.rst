@@ -4,7 +4,8 @@ LDPC decoder cluster: interface specification
 Seen from outside, the cluster takes codewords on a 96-bit valid/ready port, returns corrected symbols on a
 64-bit valid/ready port, and is controlled over AHB-Lite. The LLR and output ports and the decoders run on
 ``dec_clk``. The AHB-Lite slave and ``irq`` run on ``fab_clk``, which is asynchronous to ``dec_clk``. Each
-domain has its own synchronous, active-low reset. The algorithm and the meaning of a result are given in the
+domain has its own synchronous, active-low reset. In functional mode, ``dec_clk`` runs at 1.0 GHz and ``fab_clk``
+at 400 MHz; other frequencies are not supported. The algorithm and the meaning of a result are given in the
 design specification, and the expected results of the test vectors come from the reference model.
 
 This document also specifies the engine's ports, since the engine is a hardened partition with its own timing
@@ -58,7 +59,8 @@ high. ``llr_tag`` is sampled with the first symbol. The source may leave gaps be
 signals stable until it is taken. Every input vector must have its smallest entry at 0, as the channel's
 likelihoods are relative to the most likely value. For other input the result is not specified.
 
-``llr_ready`` is low at the first symbol of a codeword while no engine is free, and rises when one becomes free.
+``llr_ready`` is low at the first symbol of a codeword while no engine is free, and rises when one becomes free,
+within 2 + n / 2 ``dec_clk`` cycles (at most five) of engine n's ``stat_idle`` rising.
 Once the first symbol has been taken, ``llr_ready`` stays high up to and including the codeword's last symbol,
 unless ``dec_rst_n`` intervenes. The cluster sends each codeword whole to the lowest-numbered engine that is
 enabled and free. An engine counts as free from power-up and again once the collector has taken the last beat of
@@ -113,14 +115,17 @@ An engine is enabled when both the cluster enable and its own enable are set. Cl
 codewords from going to that engine. A codeword it already holds is finished and its result leaves as usual. With
 no engine enabled, ``llr_ready`` stays low at the next first symbol.
 
-STATUS bit n is set from the cycle in which engine n is sent a first symbol until its result has left and the
-engine is idle again, seen through a two-flop synchronizer. STALL_COUNT is copied from ``dec_clk`` every 32
+STATUS bit n is set from the cycle in which engine n is sent a first symbol until the collector has taken its last
+beat and the engine is idle again, seen through a two-flop synchronizer. Beats of that result may still wait in the
+collector's buffers. STALL_COUNT is copied from ``dec_clk`` every 32
 ``dec_clk`` cycles, so it lags the engines by up to about 50 ns.
 
 A done event is counted for every result, framing errors included, when the engine's decode ends. A fail event
 is counted with it when the result is not converged or has a framing error. Events of several engines in one
 cycle are all counted. A done or fail event shows in CW_COUNT, FAIL_COUNT and IRQ_STATUS within five ``fab_clk``
-cycles of the engine's ``stat_done`` pulse. ``irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE, registered, so it
+cycles of the engine's ``stat_done`` pulse. A done event changes CW_COUNT and IRQ_STATUS[0] at the same ``fab_clk``
+edge, and a fail event changes FAIL_COUNT and IRQ_STATUS[1] at the same edge. The two events of one result cross on
+separate synchronizers, so the fail event may show one ``fab_clk`` edge after its done event. ``irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE, registered, so it
 follows those registers one ``fab_clk`` cycle later.
 
 AHB-Lite transfers
@@ -147,7 +152,8 @@ Each reset acts on its own domain. No port takes a transfer while the logic behi
 overrides every rule that keeps a ready high.
 
 ``dec_rst_n`` is registered at its pin and again next to each top unit and each engine port, and every engine
-registers its copy once more. We chose the extra stages so that each copy drives a local load within one cycle.
+registers its copy once more. We chose the extra stages so that each copy drives a local load within one cycle. The
+top units' copies are held one edge longer, so the top and the engines run from the same edge.
 Below, E0 is the first ``dec_clk`` edge that samples ``dec_rst_n`` low and R0 the first that samples it high
 again, and E2 is the second edge after E0.
 
@@ -156,12 +162,13 @@ event                                                ``dec_clk`` edge
 ==================================================== ====================================================
 ``llr_ready`` low                                    in every cycle in which ``dec_rst_n`` is low
 top units (dispatch, collector, settings copy, stall
-count's qualifier) take their reset values           E2, and every edge until R1
-stall count cleared                                  E2, and every edge until R2
+count) take their reset values                       E2, and every edge until R2
 engines take their reset values                      E3, and every edge until R2
-top units run                                        from R2
-engines and the stall count run                      from R3
-``llr_ready`` may rise                               after R2, and does by R8 when an engine is enabled
+top units and engines run                            from R3
+``llr_ready`` may rise                               after R2, and does by R8 when an engine is enabled, unless a
+                                                     setting write is crossing at R0; ``llr_ready`` then rises by
+                                                     R8 or by the sixth ``dec_clk`` edge after its qualifier rises
+                                                     at W3, whichever is later
 ==================================================== ====================================================
 
 ``fab_rst_n`` resets ``ahb_regs`` directly. Its registers take their reset values at every ``fab_clk`` edge that
@@ -188,7 +195,7 @@ IRQ_STATUS           zero, then set by events as in Events near         unchange
                      ``fab_rst_n``
 IRQ_ENABLE           zero                                               unchanged
 STALL_COUNT          zero until its next copy from ``dec_clk``, which   keeps its value until the first copy after
-                     brings the running total                           release, about 15 ``dec_clk`` cycles after R0 plus
+                     brings the running total                           release, about 16 ``dec_clk`` cycles after R0 plus
                                                                         two ``fab_clk`` cycles, which counts again from
                                                                         zero the stall cycles from R3 on
 ``irq``              low from the first edge of the reset, and never    unchanged
@@ -239,7 +246,8 @@ Otherwise the qualifier falls at the first edge of the reset. It stays low durin
 after it, and the ``dec_clk`` side keeps its last copy, which is the value of the last setting write that crossed
 (or the reset values of an earlier reset). Then the reset values cross in the same steps as a write, with the
 qualifier rising at F1 + 5, and a setting write in the first cycles after release is held with wait states until
-they have. A codeword whose first symbol is taken 20 ns or more after F1 uses the reset values, and one taken before
+they have. A setting write that ends at W4, the earliest edge that the spacing allows after a write that ended at
+W0, is not held: it restarts the crossing, which carries the reset values of the other fields with it. A codeword whose first symbol is taken 20 ns or more after F1 uses the reset values, and one taken before
 the copy uses the last copy.
 
 For example, ITER_CAP is 2 and software writes 16, whose data phase ends at W0. ``fab_rst_n`` is sampled low from W2
@@ -269,7 +277,10 @@ Where requests meet
 
 The collector's round-robin order starts from engine 0. The first result that it takes after ``dec_rst_n``
 comes from the lowest-numbered engine with a result waiting. After engine n it takes the next engine above n
-that has a result waiting, and it goes on from engine 7 to engine 0. For example, when engine 5 has just been
+that has a result waiting, and it goes on from engine 7 to engine 0. The choice is made at the edge after the last beat of
+engine n's result enters the output port's buffer, and it sees each engine's ``out_valid`` as registered two cycles
+earlier, so a result that appears after that waits for the following turn. With no result leaving, the first one
+to appear is taken. For example, when engine 5 has just been
 served and engines 1, 3 and 6 hold results, they leave in the order 6, 1, 3.
 
 =================================================== ===============================================================
@@ -333,11 +344,12 @@ port                dir   width  meaning
 ``out_data``        out   64     as at the top, beats 0 to 71
 ``out_tag``         out   8      the codeword's tag, on every beat
 ``out_status``      out   8      as at the top, on every beat
-``out_last``        out   1      high on beat 71
+``out_last``        out   1      high on beat 71, defined only while ``out_valid`` is high
 ``cfg_iter_cap``    in    6      iteration cap, sampled with the first symbol
 ``cfg_enable``      in    1      while low and the engine is idle, the engine's clock gate is closed
 ``stat_idle``       out   1      no codeword loaded, decoding or unloading
-``stat_done``       out   1      one-cycle pulse when a decode ends, just before its result leaves
+``stat_done``       out   1      one-cycle pulse when a decode ends; the first ``out_valid`` follows 22 cycles
+                                 later, or 1 cycle later for a framing-error result
 ``stat_fail``       out   1      one-cycle pulse with ``stat_done`` when the result is not converged or has a
                                  framing error
 ``stat_stall``      out   1      high in each cycle in which the row schedule is held: the drain of 15 cycles
@@ -347,16 +359,19 @@ port                dir   width  meaning
 ``scan_out``        out   10     chain outputs, tied low in RTL; the flow stitches the chains
 =================== ===== ====== =====================================================================================
 
-An idle engine leaves idle on its first symbol and takes ``llr_tag`` and ``cfg_iter_cap`` with it. It counts the
+An idle engine leaves idle on its first symbol and takes ``llr_tag`` and ``cfg_iter_cap`` with it. ``stat_idle``
+falls at the edge after the one that takes the first symbol. It counts the
 symbols from that one, stores symbols 0 to 1,151 and drops later ones up to ``llr_last``. When ``llr_last`` comes
 on symbol 1,151 the decode runs. On any other symbol the engine skips the decode and gives the framing-error
-result. Either way ``stat_done`` pulses, with ``stat_fail`` unless the decode converged, and then the 72 beats
-are offered in order. The engine returns to idle, with ``stat_idle`` high, once ``out_last`` has been taken.
+result, with ``stat_done`` 4 to 10 cycles after the edge that takes ``llr_last``. Either way ``stat_done`` pulses, with ``stat_fail`` unless the decode converged, and then the 72 beats
+are offered in order. The engine returns to idle once ``out_last`` has been taken, and ``stat_idle`` rises at the edge after the
+one that takes it.
 
 The top sends symbols only to an engine that it has chosen and only while that engine is loading, and it keeps
 ``cfg_enable`` high for an engine from before its first symbol until the engine is idle again. The engine ignores
 ``llr_valid`` while it decodes or unloads. ``cfg_iter_cap`` is not looked at after the first symbol.
 
-The engine's registers take their reset values at the second ``dec_clk`` edge that samples its ``dec_rst_n`` low.
+The engine's registers take their reset values at the second ``dec_clk`` edge that samples its ``dec_rst_n`` low,
+and run from the second edge that samples it high.
 In reset ``out_valid``, ``stat_done``, ``stat_fail`` and ``stat_stall`` are low and ``stat_idle`` is high, and the
 engine drops whatever codeword it held.

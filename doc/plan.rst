@@ -208,9 +208,17 @@ end of an iteration, where the engine drains for 15 cycles anyway, waiting for t
 decision. ``stat_stall`` is high in every drain cycle and in every hold cycle, so STALL_COUNT shows 15 cycles per
 iteration run.
 
-A codeword's decode time is its load (1,152 cycles), its iterations and its unload (72 beats). With eight engines,
-a stream of codewords that converge in one iteration leaves the cluster at about one codeword per 1,900 cycles,
-and at two iterations about one per 3,600 cycles, which is 2.4 and 1.3 Gbit/s of decoded symbols. The LLR port
+A codeword's decode time is its load (1,152 cycles), its iterations and its unload (about 270 cycles from
+``stat_done`` to the last beat taken, with ``out_ready`` high). With eight engines, a stream of codewords that
+converge in one iteration leaves the cluster at about one codeword per 1,900 cycles, and at two iterations about
+one per 3,600 cycles, which is 2.4 and 1.3 Gbit/s of decoded symbols.
+
+The unload is bound by the posterior reads, since each of the 1,152 hard decisions comes from one posterior word.
+All five posterior banks are read side by side, each bank through its own block columns (column c is in bank
+c mod 5) at an address of its own, so bank 0, with eight of the 36 columns, sets the length at 256 reads. Each
+bank shifts its decisions into a buffer of two halves, one per beat of the column, and a half is read again only
+after its beat has been loaded into the port register. The beats leave in symbol order, at most one every two
+cycles, so a bank that runs ahead of the port waits. The buffers hold 640 bits per engine. The LLR port
 could load one codeword per 1,152 cycles, so the engines set the rate.
 
 P = 2 would need 26,112 array cycles per iteration and cannot meet the requirement. P = 8 shortens the loop to
@@ -356,18 +364,19 @@ domain, so a reset of either domain alone cannot hang the other.
   ``fab_rst_n`` and for two edges after it, so ``fab_rst_n`` cannot make an event either. Two pulses of one engine
   would merge if its events came closer than seven ``dec_clk`` cycles. They never do: an engine's results are at
   least 73 cycles apart (72 beats), and after a ``dec_rst_n`` the settings copy, the dispatcher and the engine's
-  framing path take 18 cycles from R0 to the first ``stat_done``, while the last one before the reset comes by E3.
+  framing path take at least 18 cycles from R0 to the first ``stat_done``, while the last one before the reset comes by E3.
   An earlier version crossed a toggle per engine, which could not be given a reset without faking an event across
   the crossing, so four-state simulation left the counters and ``irq`` unknown.
-* Busy flags cross as levels through ``sync_2ff``, and the stall count as a held word with a qualifier. The count
-  stays cleared one edge longer than the rest of the top's ``dec_clk`` logic, until the engines' reset has made
-  their stall outputs known.
+* Busy flags cross as levels through ``sync_2ff``, and the stall count as a held word with a qualifier.
 
 Both reset inputs are asserted and released synchronously to their own clocks, and every flip-flop has a
 synchronous reset. ``fab_rst_n`` resets the AHB-Lite slave directly, so a transfer in the first cycle after it ends
 is taken normally (design review finding R4). ``dec_rst_n`` is registered at its pin and again next to each top
 unit and each engine port, and each engine registers it once more. We chose the extra stages so that each copy
-drives a local load within one cycle. The latencies are given in the interface specification. Clock gates are
+drives a local load within one cycle. The top units' copies are held one edge longer than the engines' copies, so
+that the top and the engines run from the same edge. Otherwise, after a one-cycle reset, the collector and the
+dispatcher would register the engines' outputs from before the reset. The latencies are given in the interface
+specification. Clock gates are
 ``clk_gate`` instances with their test enable on ``scan_en``. Each gate is forced open while its domain is in
 reset, so gated registers see the reset.
 
