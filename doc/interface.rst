@@ -60,7 +60,7 @@ signals stable until it is taken. Every input vector must have its smallest entr
 likelihoods are relative to the most likely value. For other input the result is not specified.
 
 ``llr_ready`` is low at the first symbol of a codeword while no engine is free, and rises when one becomes free,
-within 2 + n / 2 ``dec_clk`` cycles (at most five) of engine n's ``stat_idle`` rising.
+within 2 + p ``dec_clk`` cycles of engine n's ``stat_idle`` rising, where p is n div 2 (at most five cycles).
 Once the first symbol has been taken, ``llr_ready`` stays high up to and including the codeword's last symbol,
 unless ``dec_rst_n`` intervenes. The cluster sends each codeword whole to the lowest-numbered engine that is
 enabled and free. An engine counts as free from power-up and again once the collector has taken the last beat of
@@ -165,10 +165,10 @@ top units (dispatch, collector, settings copy, stall
 count) take their reset values                       E2, and every edge until R2
 engines take their reset values                      E3, and every edge until R2
 top units and engines run                            from R3
-``llr_ready`` may rise                               after R2, and does by R8 when an engine is enabled, unless a
-                                                     setting write is crossing at R0; ``llr_ready`` then rises by
-                                                     R8 or by the sixth ``dec_clk`` edge after its qualifier rises
-                                                     at W3, whichever is later
+``llr_ready`` may rise                               after R3, and does by R8 when an engine is enabled, unless a
+                                                     setting write's qualifier is low at an edge from R0 to R4;
+                                                     ``llr_ready`` then rises by R8 or by the sixth ``dec_clk`` edge
+                                                     after the qualifier rises at W3, whichever is later
 ==================================================== ====================================================
 
 ``fab_rst_n`` resets ``ahb_regs`` directly. Its registers take their reset values at every ``fab_clk`` edge that
@@ -279,7 +279,8 @@ The collector's round-robin order starts from engine 0. The first result that it
 comes from the lowest-numbered engine with a result waiting. After engine n it takes the next engine above n
 that has a result waiting, and it goes on from engine 7 to engine 0. The choice is made at the edge after the last beat of
 engine n's result enters the output port's buffer, and it sees each engine's ``out_valid`` as registered two cycles
-earlier, so a result that appears after that waits for the following turn. With no result leaving, the first one
+earlier. By then engine n's ``out_valid`` shows low, so engine n is not chosen again, and a result that appears
+after the choice waits for the following turn. With no result leaving, the first one
 to appear is taken. For example, when engine 5 has just been
 served and engines 1, 3 and 6 hold results, they leave in the order 6, 1, 3.
 
@@ -371,7 +372,8 @@ The top sends symbols only to an engine that it has chosen and only while that e
 ``cfg_enable`` high for an engine from before its first symbol until the engine is idle again. The engine ignores
 ``llr_valid`` while it decodes or unloads. ``cfg_iter_cap`` is not looked at after the first symbol.
 
-The engine's registers take their reset values at the second ``dec_clk`` edge that samples its ``dec_rst_n`` low,
-and run from the second edge that samples it high.
+The engine's registers take their reset values at every ``dec_clk`` edge after the first one that samples its
+``dec_rst_n`` low, up to and including the first edge that samples it high, and run from the second edge that
+samples it high.
 In reset ``out_valid``, ``stat_done``, ``stat_fail`` and ``stat_stall`` are low and ``stat_idle`` is high, and the
 engine drops whatever codeword it held.

@@ -193,7 +193,7 @@ slots per row pair in the schedule                               36
 schedule cycles per iteration, 48 x 36 x 8                       13,824
 layer-change holds inside an iteration with these tables          none
 drain at the end of each iteration (stall cycles)                15
-cycles per iteration, worst measured in the engine testbench     13,855
+cycles per iteration, worst measured in the engine testbench     13,857
 requirement                                                      at most 15,000
 ================================================================ =======================================
 
@@ -363,14 +363,15 @@ domain, so a reset of either domain alone cannot hang the other.
   start one and a pulse that has started finishes. The ``fab_clk`` detectors follow the synchronized level during
   ``fab_rst_n`` and for two edges after it, so ``fab_rst_n`` cannot make an event either. Two pulses of one engine
   would merge if its events came closer than seven ``dec_clk`` cycles. They never do: an engine's results are at
-  least 73 cycles apart (72 beats), and after a ``dec_rst_n`` the settings copy, the dispatcher and the engine's
+  least 143 cycles apart (72 beats, at most one every two cycles), and after a ``dec_rst_n`` the settings copy, the dispatcher and the engine's
   framing path take at least 18 cycles from R0 to the first ``stat_done``, while the last one before the reset comes by E3.
   An earlier version crossed a toggle per engine, which could not be given a reset without faking an event across
   the crossing, so four-state simulation left the counters and ``irq`` unknown.
 * Busy flags cross as levels through ``sync_2ff``, and the stall count as a held word with a qualifier.
 
-Both reset inputs are asserted and released synchronously to their own clocks, and every flip-flop has a
-synchronous reset. ``fab_rst_n`` resets the AHB-Lite slave directly, so a transfer in the first cycle after it ends
+Both reset inputs are asserted and released synchronously to their own clocks, and every control flip-flop has a
+synchronous reset, apart from the event pulses above, which must carry a ``stat_done`` from just before an engine's
+reset. ``fab_rst_n`` resets the AHB-Lite slave directly, so a transfer in the first cycle after it ends
 is taken normally (design review finding R4). ``dec_rst_n`` is registered at its pin and again next to each top
 unit and each engine port, and each engine registers it once more. We chose the extra stages so that each copy
 drives a local load within one cycle. The top units' copies are held one edge longer than the engines' copies, so
