@@ -75,7 +75,9 @@
       "+test=dec_reset_unload",
       "+test=fab_reset",
       "+test=settings",
-      "+test=short_codeword"
+      "+test=short_codeword",
+      "+test=dec_reset_short",
+      "+test=dec_reset_short_overlap"
     ]
   },
   "spec": "doc/plan.rst",

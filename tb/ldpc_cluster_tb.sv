@@ -25,6 +25,9 @@ module ldpc_cluster_tb;
     //                   preference on either word)
     //   fail with done  registers (IRQ_STATUS read at every fab_clk edge as a result fails on each
     //                   engine, at three fab_clk phases)
+    //   one-cycle reset dec_reset_short (a result leaving at beats 0 to 69 and one waiting, then a
+    //                   framing result on engine 0 and the round-robin order), dec_reset_short_overlap
+    //                   (the same reset ending while fab_rst_n is low, then a full decode)
 
     localparam int SYMBOLS = 1152;
     localparam int BEATS = 72;
@@ -558,6 +561,7 @@ module ldpc_cluster_tb;
     longint last_result_cycle = 0;
     int served_tags[$];
     longint first_beat_cycles[int];
+    int output_reset_cycles = 0;
 
     // With ready_bursts set, out_ready comes in bursts from the bench's own
     // generator, the same whatever seed the simulator is given. A low burst
@@ -701,7 +705,15 @@ module ldpc_cluster_tb;
             end
             #(SETTLE);
 
-            if (!dec_rst_n) begin
+            // The output logic takes its reset values only at E2, so after a
+            // one-cycle reset a beat may still be offered with dec_rst_n high.
+            // The port goes unjudged until E2 has passed.
+            if (!dec_rst_n)
+                output_reset_cycles = 3;
+            else if (output_reset_cycles > 0)
+                output_reset_cycles--;
+
+            if (!dec_rst_n || output_reset_cycles > 0) begin
                 // Everything in the engines is dropped, and a result cut off is forgotten.
                 pending.delete();
                 beat_number = 0;
@@ -731,6 +743,7 @@ module ldpc_cluster_tb;
 
     int dec_reset_edges = 0;
     int dec_release_edges = 1000;
+    int edges_since_reset = 1000;
     longint llr_stall_cycles = 0;
     longint setting_write_dec_cycle = -1000;
 
@@ -738,6 +751,12 @@ module ldpc_cluster_tb;
         forever begin
             dec_step();
             #(SETTLE);
+            // edges since E0, the first to sample dec_rst_n low
+            if (!dec_rst_n && dec_reset_edges == 0)
+                edges_since_reset = 0;
+            else if (edges_since_reset < 1000)
+                edges_since_reset++;
+
             if (!dec_rst_n) begin
                 dec_reset_edges++;
                 dec_release_edges = 0;
@@ -750,7 +769,7 @@ module ldpc_cluster_tb;
 
             if (llr_ready && (!dec_rst_n || dec_release_edges <= READY_LOW_EDGES))
                 fail("llr_ready is high while dec_rst_n is low or the input logic is still in reset");
-            if (out_valid && (dec_reset_edges > OUT_LOW_AFTER_EDGES || (dec_rst_n && dec_release_edges <= 3)))
+            if (out_valid && edges_since_reset >= OUT_LOW_AFTER_EDGES && (!dec_rst_n || dec_release_edges <= 3))
                 fail("out_valid is high while the output logic is in reset");
             if (dec_rst_n && dec_release_edges == READY_HIGH_AFTER_EDGES + 1 && !llr_ready
                     && engines_allowed_at($realtime) > 0 && settings_steady($realtime))
@@ -1134,6 +1153,8 @@ module ldpc_cluster_tb;
     `RUN("fab_reset", run_fab_reset())
     `RUN("settings", run_settings())
     `RUN("short_codeword", run_short_codeword())
+    `RUN("dec_reset_short", run_dec_reset_short())
+    `RUN("dec_reset_short_overlap", run_dec_reset_short_overlap())
 
     // Each run has a limit in simulated time well above its length.
     initial begin : watchdog

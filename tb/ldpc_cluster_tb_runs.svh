@@ -1306,3 +1306,237 @@
             fail($sformatf("%0d results with %0d failed, expected the framing one and the good one", results_done,
                            results_fail));
     endtask
+
+    // ------------------------------------------------------------------
+    // one-cycle dec_rst_n while a result leaves
+
+    // A framing result begins within this many cycles of its last symbol,
+    // and a decode's within this many more than its iterations.
+    localparam int RESULT_START_CYCLES = 300;
+    localparam int ITERATION_LIMIT_CYCLES = 15_000;
+
+    // Cycles from a codeword's last symbol until its first beat, or -1 when
+    // none came within limit_cycles.
+    task automatic first_beat_after(int tag, int limit_cycles, output longint cycles);
+        longint last_symbol;
+        last_symbol = pending[tag].last_cycle;
+        while (!(first_beat_cycles.exists(tag) && first_beat_cycles[tag] > last_symbol)
+                && dec_cycle - last_symbol < limit_cycles)
+            dec_step();
+        if (first_beat_cycles.exists(tag) && first_beat_cycles[tag] > last_symbol)
+            cycles = first_beat_cycles[tag] - last_symbol;
+        else
+            cycles = -1;
+    endtask
+
+    task automatic wait_loaded(int tag, string what);
+        wait_sent(3_000, what);
+        if (!pending.exists(tag) || !pending[tag].loaded)
+            fail($sformatf("%s: tag %02h was not loaded", what, tag));
+    endtask
+
+    // Engines 0 to 2 hold framing results of 20, 30 and 20 symbols. Engine
+    // 0's result leaves first, and E0 comes with the given beat of engine 1's
+    // result on offer while engine 2's waits. Both are dropped, and their
+    // events were counted. A framing codeword sent 20 ns after the release
+    // goes to engine 0, and with nothing else waiting its result must begin
+    // at once.
+    //
+    // Four more framing results then check the round-robin order. The first
+    // two go to engines 0 and 1. While engine 1's is held on the port, the
+    // third goes to engine 0 and the fourth to engine 2, and engine 2's
+    // must leave ahead of engine 0's.
+    task automatic reset_short_trial(int beat, int reset_cycles);
+        int tags[3];
+        int lengths[3] = '{20, 30, 20};
+        int tag;
+        int order[$] = '{0, 0, 0, 0};
+        longint start;
+        longint cycles;
+        string what;
+
+        what = $sformatf("%0d-cycle dec_rst_n at beat %0d of engine 1's result", reset_cycles, beat);
+
+        // engine 0's result on the port before the others are sent
+        ready_hold_low = 1'b1;
+        send_codeword(pick("clean", 0), lengths[0]);
+        tags[0] = send_queue[$].tag;
+        start = dec_cycle;
+        while (!(out_valid && out_tag == 8'(tags[0])) && dec_cycle - start < 2_000)
+            dec_step();
+        if (!(out_valid && out_tag == 8'(tags[0])))
+            fail($sformatf("%s: engine 0's result was not offered", what));
+        for (int engine = 1; engine < 3; engine++) begin
+            send_codeword(pick("clean", engine), lengths[engine]);
+            tags[engine] = send_queue[$].tag;
+        end
+        wait_loaded(tags[2], what);
+        dec_wait(100);
+        expect_busy(8'h07, {what, ", three framing results"});
+
+        // E0 is the next edge after dec_rst_n falls here
+        ready_hold_low = 1'b0;
+        start = dec_cycle;
+        while (!(!pending.exists(tags[0])
+                 && (beat == 0 ? beat_number == 0 : result_tag == tags[1] && beat_number == beat))
+               && dec_cycle - start < 5_000)
+            dec_step();
+        if (pending.exists(tags[0]) || (beat != 0 && !(result_tag == tags[1] && beat_number == beat))) begin
+            fail($sformatf("%s: engine 1's result never reached that beat", what));
+            return;
+        end
+        if (served_tags[$] != (beat == 0 ? tags[0] : tags[1]))
+            fail($sformatf("%s: tag %02h served before the reset, expected engine %0d's", what, served_tags[$],
+                           beat == 0 ? 0 : 1));
+        dec_rst_n = 1'b0;
+        events_unseen_done += 2;
+        events_unseen_fail += 2;
+        dec_wait(reset_cycles);
+        dec_rst_n = 1'b1;
+
+        dec_wait(20);
+        send_codeword(pick("clean", 3), 20);
+        tag = send_queue[$].tag;
+        wait_loaded(tag, what);
+        expect_busy(8'h01, {what, ", the next codeword on engine 0"}, 1);
+        first_beat_after(tag, RESULT_START_CYCLES, cycles);
+        if (cycles < 0) begin
+            first_beat_after(tag, 6_000, cycles);
+            if (cycles >= 0) begin
+                fail($sformatf("%s: engine 0's framing result began %0d cycles after its last symbol, limit %0d",
+                               what, cycles, RESULT_START_CYCLES));
+            end
+            else begin
+                fail($sformatf("%s: engine 0's framing result had not begun 6,000 cycles after its last symbol",
+                               what));
+
+                // a longer reset clears the stranded result
+                dec_reset();
+                events_unseen_done++;
+                events_unseen_fail++;
+                dec_wait(20);
+                return;
+            end
+        end
+        wait_results(5_000, what);
+
+        // round-robin order
+        ready_hold_low = 1'b1;
+        send_codeword(pick("clean", 0), 20);
+        order[0] = send_queue[$].tag;
+        send_codeword(pick("clean", 1), 30);
+        order[1] = send_queue[$].tag;
+        wait_loaded(order[1], what);
+        dec_wait(100);
+        expect_busy(8'h03, {what, ", two results held back"});
+        ready_hold_low = 1'b0;
+        start = dec_cycle;
+        while (!(result_tag == order[1] && beat_number == 1) && dec_cycle - start < 5_000)
+            dec_step();
+        ready_hold_low = 1'b1;
+        send_codeword(pick("clean", 2), 20);
+        order[3] = send_queue[$].tag;
+        send_codeword(pick("clean", 4), 20);
+        order[2] = send_queue[$].tag;
+        wait_loaded(order[2], what);
+        dec_wait(100);
+        expect_busy(8'h07, {what, ", engine 1's result on the port and two held back"});
+        ready_hold_low = 1'b0;
+        wait_results(5_000, what);
+        if (served_tags.size() < 4 || served_tags[$ - 3:$] != order)
+            fail($sformatf("%s: results after the reset left as tags %p, expected %p", what, served_tags[$ - 3:$],
+                           order));
+    endtask
+
+    task automatic run_dec_reset_short();
+        int beats[9] = '{0, 3, 10, 30, 50, 60, 63, 66, 69};
+
+        ready_percent = 60;
+        foreach (beats[i])
+            reset_short_trial(beats[i], 1);
+
+        // two cycles as a control
+        reset_short_trial(3, 2);
+        reset_short_trial(66, 2);
+        check_counters("after one-cycle resets");
+    endtask
+
+    // Engine 0 decodes and engine 1's framing result leaves when a one-cycle
+    // dec_rst_n comes and ends while fab_rst_n is low. The next codeword
+    // waits for the reset values to cross, goes to engine 0, and its result
+    // must leave after its one iteration.
+    task automatic reset_short_overlap_trial(int beat);
+        int leaving_tag;
+        int tag;
+        int started;
+        longint start;
+        longint cycles;
+        string what;
+
+        what = $sformatf("one-cycle dec_rst_n in fab_rst_n at beat %0d", beat);
+        ready_hold_low = 1'b1;
+        send_codeword(pick("clean", 0));
+        send_codeword(pick("clean", 1), 30);
+        leaving_tag = send_queue[$].tag;
+        wait_loaded(leaving_tag, what);
+        dec_wait(100);
+        expect_busy(8'h03, {what, ", engine 0 decoding and engine 1's result waiting"});
+
+        fab_reset_start();
+        fab_wait(2);
+        ready_hold_low = 1'b0;
+        start = dec_cycle;
+        while (!(result_tag == leaving_tag && beat_number == beat) && dec_cycle - start < 5_000)
+            dec_step();
+        if (!(result_tag == leaving_tag && beat_number == beat))
+            fail($sformatf("%s: engine 1's result never reached that beat", what));
+        dec_rst_n = 1'b0;
+        events_unseen_done++;
+        events_unseen_fail++;
+        dec_step();
+        dec_rst_n = 1'b1;
+
+        // no settings word until the reset values cross
+        record_setting(ADDR_CTRL, CTRL_RESET, $realtime);
+        record_setting(ADDR_ITER_CAP, 32'(CAP_RESET), $realtime);
+        started = codewords_started;
+        send_codeword(pick("clean", 2));
+        tag = send_queue[$].tag;
+        dec_wait(150);
+        if (codewords_started != started || llr_ready)
+            fail($sformatf("%s: llr_ready rose while fab_rst_n held the settings back", what));
+        fab_step();
+        fab_reset_release();
+        start = dec_cycle;
+        while (codewords_started == started && dec_cycle - start < 200)
+            dec_step();
+        expect_busy(8'h01, {what, ", the next codeword on engine 0"}, 40);
+        wait_loaded(tag, what);
+
+        first_beat_after(tag, ITERATION_LIMIT_CYCLES + RESULT_START_CYCLES, cycles);
+        if (cycles < 0) begin
+            first_beat_after(tag, 40_000, cycles);
+            if (cycles >= 0) begin
+                fail($sformatf("%s: engine 0's result began %0d cycles after its last symbol, limit %0d", what, cycles,
+                               ITERATION_LIMIT_CYCLES + RESULT_START_CYCLES));
+            end
+            else begin
+                fail($sformatf("%s: engine 0's result had not begun 40,000 cycles after its last symbol", what));
+
+                // a longer reset clears the stranded result
+                dec_reset();
+                events_unseen_done++;
+                dec_wait(20);
+                return;
+            end
+        end
+        wait_results(5_000, what);
+    endtask
+
+    task automatic run_dec_reset_short_overlap();
+        ready_percent = 60;
+        reset_short_overlap_trial(3);
+        reset_short_overlap_trial(40);
+        check_counters("after one-cycle resets in fab_rst_n");
+    endtask
+
