@@ -77,7 +77,8 @@
       "+test=settings",
       "+test=short_codeword",
       "+test=dec_reset_short",
-      "+test=dec_reset_short_overlap"
+      "+test=dec_reset_short_overlap",
+      "+test=throughput"
     ]
   },
   "spec": "doc/plan.rst",

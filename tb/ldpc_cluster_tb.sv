@@ -28,6 +28,7 @@ module ldpc_cluster_tb;
     //   one-cycle reset dec_reset_short (a result leaving at beats 0 to 69 and one waiting, then a
     //                   framing result on engine 0 and the round-robin order), dec_reset_short_overlap
     //                   (the same reset ending while fab_rst_n is low, then a full decode)
+    //   stream rates    throughput (one and two iterations, over whole rounds of eight)
 
     localparam int SYMBOLS = 1152;
     localparam int BEATS = 72;
@@ -1155,6 +1156,7 @@ module ldpc_cluster_tb;
     `RUN("short_codeword", run_short_codeword())
     `RUN("dec_reset_short", run_dec_reset_short())
     `RUN("dec_reset_short_overlap", run_dec_reset_short_overlap())
+    `RUN("throughput", run_throughput())
 
     // Each run has a limit in simulated time well above its length.
     initial begin : watchdog

@@ -1540,3 +1540,68 @@
         check_counters("after one-cycle resets in fab_rst_n");
     endtask
 
+    // ------------------------------------------------------------------
+    // throughput
+
+    // Streams of 24 codewords that converge in one iteration and then 24 that
+    // converge in two, back to back with out_ready high. Every engine serves
+    // one codeword in each round of eight, so the rate is taken over whole
+    // rounds, from the last beat of a stream's eighth result to that of its
+    // 24th. The limits are the rates of the design specification, Pipeline
+    // and throughput (one codeword per 1,900 and 3,600 cycles), with 2%
+    // allowed.
+    localparam int STREAM_CODEWORDS = 24;
+    localparam int ROUND_CODEWORDS = 8;
+    localparam int ONE_ITERATION_LIMIT = 1_938;
+    localparam int TWO_ITERATION_LIMIT = 3_672;
+
+    task automatic run_throughput();
+        longint one_iteration_ends[$];
+        longint two_iteration_ends[$];
+        longint result_ends[$];
+        int done;
+        longint start;
+        real cycles_per_codeword[3];
+        int limits[3] = '{0, ONE_ITERATION_LIMIT, TWO_ITERATION_LIMIT};
+        string names[3] = '{"", "one iteration", "two iterations"};
+        string figures[3] = '{"", "cycles_per_codeword_1_iteration", "cycles_per_codeword_2_iterations"};
+
+        for (int number = 0; number < STREAM_CODEWORDS; number++)
+            send_codeword(pick("clean", number % clean_list.size()));
+        for (int number = 0; number < STREAM_CODEWORDS; number++)
+            send_codeword(two_iteration_codeword(number));
+
+        // last beat of each result, by its iterations
+        done = results_done;
+        start = dec_cycle;
+        while (results_done < 2 * STREAM_CODEWORDS && dec_cycle - start < 180_000) begin
+            dec_step();
+            if (results_done != done) begin
+                done = results_done;
+                if (result_status[5:0] == 6'd1)
+                    one_iteration_ends.push_back(last_result_cycle);
+                else if (result_status[5:0] == 6'd2)
+                    two_iteration_ends.push_back(last_result_cycle);
+            end
+        end
+
+        for (int iterations = 1; iterations <= 2; iterations++) begin
+            result_ends = iterations == 1 ? one_iteration_ends : two_iteration_ends;
+            if (result_ends.size() != STREAM_CODEWORDS) begin
+                fail($sformatf("%0d results at %s, expected %0d", result_ends.size(), names[iterations],
+                               STREAM_CODEWORDS));
+                continue;
+            end
+            cycles_per_codeword[iterations] = real'(result_ends[STREAM_CODEWORDS - 1]
+                                                    - result_ends[ROUND_CODEWORDS - 1])
+                                              / real'(STREAM_CODEWORDS - ROUND_CODEWORDS);
+            $display("throughput: %0.1f cycles per codeword at %s, limit %0d", cycles_per_codeword[iterations],
+                     names[iterations], limits[iterations]);
+            $display("FIGURE %s %0.1f", figures[iterations], cycles_per_codeword[iterations]);
+            if (cycles_per_codeword[iterations] > real'(limits[iterations]))
+                fail($sformatf("a stream at %s leaves one codeword per %0.1f cycles, limit %0d", names[iterations],
+                               cycles_per_codeword[iterations], limits[iterations]));
+        end
+        wait_results(20_000, "throughput");
+        check_counters("after the streams");
+    endtask
