@@ -48,7 +48,8 @@
       "+test=back_to_back +seed=4",
       "+test=caps +seed=5",
       "+test=near +seed=6",
-      "+test=backpressure +seed=7"
+      "+test=backpressure +seed=7",
+      "+test=unload"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,6 +9,10 @@ module engine_signoff_tb;
     localparam int DRAIN_CYCLES = 15;
     localparam int ITERATION_CYCLES = 15000;
 
+    // With out_ready always high, a result's 72 beats leave within this many
+    // cycles of the first one offered.
+    localparam int UNLOAD_LIMIT = 300;
+
     // ------------------------------------------------------------------
     // Verdict
 
@@ -275,6 +279,8 @@ module engine_signoff_tb;
     logic [7:0]  current_status;
     int          current_source = 15;
     longint      last_symbol_cycle = 0;
+    longint      first_offer_cycle = -1;
+    longint      unload_cycles = 0;
     int          stall_count = 0;
     int          beat = 0;
     int          since_first = 0;
@@ -325,6 +331,7 @@ module engine_signoff_tb;
             codewords_dropped++;
         end
         held = HELD_NONE;
+        first_offer_cycle = -1;
     endfunction
 
     // Outputs in the cycle after a rising edge, against what the inputs sampled up to that
@@ -426,6 +433,8 @@ module engine_signoff_tb;
         end
         beat++;
         if (beat == BEATS) begin
+            unload_cycles = cycle + 1 - first_offer_cycle;
+            first_offer_cycle = -1;
             held = HELD_RETURN;
             since_return = -1;
             codewords_done++;
@@ -549,6 +558,9 @@ module engine_signoff_tb;
         end
 
         // result port
+        if (judging && out_valid === 1'b1 && held == HELD_UNLOAD && first_offer_cycle < 0) begin
+            first_offer_cycle = cycle;
+        end
         if (judging && out_valid === 1'b1 && out_ready && held == HELD_UNLOAD) begin
             take_beat();
         end
@@ -731,6 +743,20 @@ module engine_signoff_tb;
         wait_results(3);
     endtask
 
+    // One clean codeword with out_ready high throughout. Its unload, counted from the first beat
+    // offered to the edge that takes out_last, must stay near the 72 beats.
+    task automatic run_unload();
+        reset_for(2);
+        send(clean_list[0], 15, 1'b1);
+        wait_results(1);
+        $display("unload: %0d cycles from the first beat offered to out_last taken, limit %0d", unload_cycles,
+                 UNLOAD_LIMIT);
+        $display("FIGURE unload_cycles %0d", unload_cycles);
+        if (unload_cycles > UNLOAD_LIMIT) begin
+            fail($sformatf("the unload took %0d cycles, limit %0d", unload_cycles, UNLOAD_LIMIT));
+        end
+    endtask
+
     initial begin : run
         int seed;
         if ($value$plusargs("seed=%d", seed)) begin
@@ -748,6 +774,7 @@ module engine_signoff_tb;
             "caps": run_caps();
             "near": run_near();
             "backpressure": run_backpressure();
+            "unload": run_unload();
             default: fail($sformatf("no run named %s", test_name));
         endcase
         wait_cycles(20);

@@ -10,6 +10,10 @@ module engine_tb;
     localparam int CODEWORDS = 31;
     localparam int BEATS = SYMBOLS / 16;
 
+    // With out_ready always high, a result's 72 beats must leave within this
+    // many cycles of the first one offered.
+    localparam int UNLOAD_LIMIT = 300;
+
     logic        dec_clk = 1'b0;
     logic        dec_rst_n = 1'b0;
     logic        llr_valid = 1'b0;
@@ -95,6 +99,7 @@ module engine_tb;
     longint worst_iteration = 0;
     longint this_decode = 0;
     bit     decoding = 0;
+    longint worst_unload = 0;
 
     always @(posedge dec_clk) begin
         if (llr_valid && llr_last) begin
@@ -233,14 +238,20 @@ module engine_tb;
         int beat;
         bit done_seen;
         bit fail_seen;
+        longint first_offer;
+        longint unload;
         beat = 0;
         done_seen = 0;
         fail_seen = 0;
+        first_offer = -1;
         while (beat < BEATS) begin
             @(posedge dec_clk);
             if (stat_done) begin
                 done_seen = 1;
                 fail_seen = stat_fail;
+            end
+            if (out_valid && first_offer < 0) begin
+                first_offer = cycle;
             end
             if (out_valid && out_ready) begin
                 if (!done_seen) begin
@@ -264,6 +275,20 @@ module engine_tb;
                 beat++;
             end
         end
+
+        // unload length, counted in edges up to the one that takes out_last
+        unload = cycle - first_offer + 1;
+        if (ready_percent == 100) begin
+            if (unload > worst_unload) begin
+                worst_unload = unload;
+            end
+            if (unload > UNLOAD_LIMIT) begin
+                $display("ERROR: codeword %0d: %0d cycles from the first beat offered to out_last taken, limit %0d",
+                         index, unload, UNLOAD_LIMIT);
+                errors++;
+            end
+        end
+
         if (fail_seen != expect_fail) begin
             $display("ERROR: codeword %0d stat_fail %0d", index, fail_seen);
             errors++;
@@ -347,6 +372,9 @@ module engine_tb;
             $display("FIGURE mean_iteration_cycles %0d", decode_cycles / iterations_total);
         end
         $display("FIGURE stall_cycles %0d", stall_cycles);
+        if (worst_unload > 0) begin
+            $display("FIGURE unload_cycles %0d", worst_unload);
+        end
         if (errors == 0) begin
             $display("ENGINE PASS");
         end else begin

@@ -8,7 +8,7 @@ run() {
     local log
     log=$("$@" 2>&1)
     if echo "$log" | grep -q "^ENGINE PASS"; then
-        echo "pass: ${*:2}  $(echo "$log" | grep 'FIGURE iteration_cycles')"
+        echo "pass: ${*:2}  $(echo "$log" | grep -E 'FIGURE (iteration|unload)_cycles' | tr '\n' ' ')"
     else
         echo "FAIL: ${*:2}"
         echo "$log" | grep -E "ERROR|FAIL|Assertion" | head -10
