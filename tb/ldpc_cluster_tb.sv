@@ -48,9 +48,10 @@ module ldpc_cluster_tb;
     localparam int CAP_RESET = 15;
 
     // Edges of dec_rst_n, counted from the first that samples it low (E0) or
-    // high (R0): out_valid is low after E2, llr_ready stays low up to R2 and
-    // is high after R8.
+    // high (R0): out_valid is low from E2 through R2, llr_ready stays low up
+    // to R2 and is high after R8.
     localparam int OUT_LOW_AFTER_EDGES = 3;
+    localparam int OUT_LOW_RELEASE_EDGES = 4;
     localparam int READY_LOW_EDGES = 3;
     localparam int READY_HIGH_AFTER_EDGES = 9;
 
@@ -770,7 +771,8 @@ module ldpc_cluster_tb;
 
             if (llr_ready && (!dec_rst_n || dec_release_edges <= READY_LOW_EDGES))
                 fail("llr_ready is high while dec_rst_n is low or the input logic is still in reset");
-            if (out_valid && edges_since_reset >= OUT_LOW_AFTER_EDGES && (!dec_rst_n || dec_release_edges <= 3))
+            if (out_valid && edges_since_reset >= OUT_LOW_AFTER_EDGES
+                    && (!dec_rst_n || dec_release_edges <= OUT_LOW_RELEASE_EDGES))
                 fail("out_valid is high while the output logic is in reset");
             if (dec_rst_n && dec_release_edges == READY_HIGH_AFTER_EDGES + 1 && !llr_ready
                     && engines_allowed_at($realtime) > 0 && settings_steady($realtime))

@@ -1418,6 +1418,7 @@
                 return;
             end
         end
+        $display("%s: engine 0's framing result began %0d cycles after its last symbol", what, cycles);
         wait_results(5_000, what);
 
         // round-robin order
@@ -1530,6 +1531,7 @@
                 return;
             end
         end
+        $display("%s: engine 0's result began %0d cycles after its last symbol", what, cycles);
         wait_results(5_000, what);
     endtask
 
