@@ -235,6 +235,8 @@ signoff/ldpc_cluster.bumps.toml: flow/bumps_ldpc_cluster.tcl build/flow/ldpc_clu
 # whose flat timing then takes one session at a time to leave the memory to the top's proof.
 SIGNOFF_THREADS = 8
 SIGNOFF_CHECK_THREADS = 6
+# The top's sign-off runs alone, and its DRC windows set its length.
+SIGNOFF_CLUSTER_CORES = 12
 RELEASE ?= 0
 FLAT_JOBS_BESIDE = $(if $(filter 1,$(RELEASE)),1,3)
 .PHONY: signoff signoff-engine signoff-cluster signoff-engine-build signoff-engine-run signoff-cluster-build \
@@ -275,7 +277,7 @@ signoff-cluster-build:
 		OUT=build/flow/ldpc_cluster FLOW_THREADS=$(SIGNOFF_THREADS)
 
 signoff-cluster-run:
-	signoff run signoff/ldpc_cluster.toml -j $(SIGNOFF_THREADS) --record
+	signoff run signoff/ldpc_cluster.toml -j $(SIGNOFF_CLUSTER_CORES) --record
 
 signoff-cluster-release:
 	signoff run signoff/ldpc_cluster.toml -j $(SIGNOFF_CHECK_THREADS) --release --out build/signoff-release/ldpc_cluster \
