@@ -78,7 +78,8 @@
       "+test=short_codeword",
       "+test=dec_reset_short",
       "+test=dec_reset_short_overlap",
-      "+test=throughput"
+      "+test=throughput",
+      "+test=dec_reset_setting"
     ]
   },
   "spec": "doc/plan.rst",

@@ -29,6 +29,9 @@ module ldpc_cluster_tb;
     //                   framing result on engine 0 and the round-robin order), dec_reset_short_overlap
     //                   (the same reset ending while fab_rst_n is low, then a full decode)
     //   stream rates    throughput (one and two iterations, over whole rounds of eight)
+    //   reset and write dec_reset_setting (a one-cycle and a six-cycle dec_rst_n ending as a setting
+    //                   write ends, W0 from 8 ns before R0 to 6 ns after it, then llr_ready and the
+    //                   engine of a codeword 20 ns after W0)
 
     localparam int SYMBOLS = 1152;
     localparam int BEATS = 72;
@@ -1159,6 +1162,7 @@ module ldpc_cluster_tb;
     `RUN("dec_reset_short", run_dec_reset_short())
     `RUN("dec_reset_short_overlap", run_dec_reset_short_overlap())
     `RUN("throughput", run_throughput())
+    `RUN("dec_reset_setting", run_dec_reset_setting())
 
     // Each run has a limit in simulated time well above its length.
     initial begin : watchdog

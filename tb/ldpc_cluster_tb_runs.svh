@@ -1607,3 +1607,180 @@
         wait_results(20_000, "throughput");
         check_counters("after the streams");
     endtask
+
+    // ------------------------------------------------------------------
+    // dec_rst_n ending near a setting write
+
+    // The write's data phase ends at W0 and its qualifier is low from W0 to
+    // W3, three fab_clk edges later. When the qualifier is low at any edge
+    // from R0 to R4, llr_ready must rise by R8 or by the sixth dec_clk edge
+    // after W3, whichever is later, and otherwise by R8. It never rises
+    // before R3. An edge within 10 ps of W0 or W3 counts either way, and the
+    // later bound is then taken.
+    localparam real EDGE_TOLERANCE = 0.01;
+    localparam int READY_RISE_EDGES = 8;
+    localparam int EDGES_AFTER_W3 = 6;
+    localparam int TRIAL_SYMBOLS = 20;
+
+    logic [31:0] trial_ctrl = CTRL_RESET;
+    int trial_cap = CAP_RESET;
+
+    function automatic logic [7:0] lowest_engine(logic [7:0] engines);
+        return engines & (~engines + 8'd1);
+    endfunction
+
+    // One trial puts W0 between offset and offset + 1 dec_clk cycles after
+    // R0, with the write started at one of two fab_clk edges in a row, which
+    // lie about half a dec_clk cycle apart in phase. A framing codeword waits
+    // at its first symbol from the release. A second one is offered 20 ns
+    // after W0 and must go to the lowest engine that the new word enables.
+    // Results are held and then cut off by the next trial's reset.
+    task automatic reset_write_trial(int offset, int parity, int reset_cycles, bit ctrl_write);
+        real fab_period;
+        real planned_end;
+        real write_end;
+        real release_edge;
+        real w3;
+        longint release_cycle;
+        longint start_cycle;
+        int ready_edge;
+        int first_after_w3;
+        int bound;
+        bit qualifier_low;
+        int tag;
+        logic [31:0] old_ctrl;
+        logic [31:0] data;
+        logic [7:0] busy_first;
+        logic [7:0] expected;
+        logic [7:0] address;
+        logic [31:0] value;
+        string what;
+
+        // codewords of the last trial are dropped with their events counted
+        events_unseen_done += pending.size();
+        events_unseen_fail += pending.size();
+
+        old_ctrl = trial_ctrl;
+        if (ctrl_write) begin
+            trial_ctrl = trial_ctrl[8] ? 32'h0000_FE01 : 32'h0000_FF01;
+            address = ADDR_CTRL;
+            value = trial_ctrl;
+        end
+        else begin
+            trial_cap = trial_cap == 1 ? 15 : 1;
+            address = ADDR_ITER_CAP;
+            value = 32'(trial_cap);
+        end
+
+        send_hold_at = 0;
+        send_codeword(pick("clean", 0), TRIAL_SYMBOLS, 0);
+        tag = send_queue[$].tag;
+        while (!(send_active && sending.tag == tag))
+            dec_step();
+
+        // plan W0, then the release edge R0 and the edge that starts the reset
+        fab_step();
+        fab_period = fab_low + fab_high;
+        planned_end = $realtime + real'(parity + 5) * fab_period + fab_low;
+        release_cycle = longint'($floor(planned_end / dec_period - real'(offset) - 0.5));
+        start_cycle = release_cycle - longint'(reset_cycles);
+        if (real'(start_cycle) * dec_period < $realtime)
+            fail($sformatf("offset %0d: the reset cannot start in time", offset));
+
+        ready_edge = -1;
+        fork
+            begin
+                fab_wait(parity + 3);
+                ahb_write(address, value);
+            end
+            begin
+                while ($realtime < real'(start_cycle) * dec_period - dec_period / 4.0)
+                    dec_step();
+                dec_rst_n = 1'b0;
+                dec_wait(reset_cycles);
+                dec_rst_n = 1'b1;
+                send_hold_at = -1;
+                release_edge = $realtime + dec_period / 2.0;
+
+                // the edge after which llr_ready is first seen high
+                for (int step = 0; step < 40 && ready_edge < 0; step++) begin
+                    dec_step();
+                    #(SETTLE);
+                    if (llr_ready)
+                        ready_edge = step;
+                end
+            end
+        join
+
+        write_end = ctrl_write ? ctrl_history[$].time_ns : cap_history[$].time_ns;
+        if (write_end < planned_end - EDGE_TOLERANCE || write_end > planned_end + EDGE_TOLERANCE)
+            fail($sformatf("offset %0d: the write ended at %0.3f ns, planned for %0.3f ns", offset, write_end,
+                           planned_end));
+
+        // bound on the edge at which llr_ready rises
+        w3 = write_end + 3.0 * fab_period;
+        qualifier_low = 1'b0;
+        for (int step = 0; step <= 4; step++) begin
+            real edge_time;
+            edge_time = release_edge + real'(step) * dec_period;
+            if (edge_time > write_end - EDGE_TOLERANCE && edge_time < w3 + EDGE_TOLERANCE)
+                qualifier_low = 1'b1;
+        end
+        first_after_w3 = int'($floor((w3 - release_edge + EDGE_TOLERANCE) / dec_period)) + 1;
+        bound = READY_RISE_EDGES;
+        if (qualifier_low && first_after_w3 + EDGES_AFTER_W3 - 1 > bound)
+            bound = first_after_w3 + EDGES_AFTER_W3 - 1;
+
+        what = $sformatf("%0d-cycle dec_rst_n, %s write, W0 at R0 %s%0.3f ns", reset_cycles,
+                         ctrl_write ? "CTRL" : "ITER_CAP", write_end >= release_edge ? "+" : "",
+                         write_end - release_edge);
+        if (ready_edge < 0)
+            fail($sformatf("%s: llr_ready still low 40 edges after R0", what));
+        else if (ready_edge < READY_LOW_EDGES)
+            fail($sformatf("%s: llr_ready rose at R%0d, before R3", what, ready_edge));
+        else if (ready_edge > bound)
+            fail($sformatf("%s: llr_ready rose at R%0d, limit R%0d (W3 + 6 at R%0d, qualifier %s at R0 to R4)",
+                           what, ready_edge, bound, first_after_w3 + EDGES_AFTER_W3 - 1,
+                           qualifier_low ? "low" : "high"));
+        $display("%s, W3 at R0 %s%0.3f ns: llr_ready rose at R%0d, limit R%0d, qualifier %s at R0 to R4", what,
+                 w3 >= release_edge ? "+" : "", w3 - release_edge, ready_edge, bound,
+                 qualifier_low ? "low" : "high");
+
+        // engine of the first codeword, by either word
+        wait_loaded(tag, what);
+        ahb_read(ADDR_STATUS, data);
+        for (int tries = 0; tries < 20 && data[7:0] == 8'h00; tries++)
+            ahb_read(ADDR_STATUS, data);
+        busy_first = data[7:0];
+        if (busy_first != lowest_engine(old_ctrl[15:8]) && busy_first != lowest_engine(trial_ctrl[15:8]))
+            fail($sformatf("%s: first codeword on engines %02h", what, busy_first));
+
+        // the new word from 20 ns after W0
+        while ($realtime < write_end + SETTING_CROSS_NS)
+            dec_step();
+        send_codeword(pick("clean", 1), TRIAL_SYMBOLS, 0);
+        wait_loaded(send_queue[$].tag, what);
+        expected = busy_first | lowest_engine(trial_ctrl[15:8] & ~busy_first);
+        expect_busy(expected, {what, ", codeword 20 ns after W0"});
+        dec_wait(20);
+    endtask
+
+    task automatic run_dec_reset_setting();
+        int trial;
+
+        ready_hold_low = 1'b1;
+        trial = 0;
+        for (int long_reset = 0; long_reset < 2; long_reset++)
+            for (int offset = -8; offset <= 5; offset++)
+                for (int parity = 0; parity < 2; parity++) begin
+                    fab_wait(4 + trial % 5);
+                    reset_write_trial(offset, parity, long_reset ? 6 : 1, (offset + parity + long_reset) % 2 != 0);
+                    trial++;
+                end
+
+        // the last trial's results leave
+        ready_hold_low = 1'b0;
+        wait_results(10_000, "after resets near setting writes");
+        check_counters("after resets near setting writes");
+    endtask
+
