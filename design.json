@@ -79,7 +79,8 @@
       "+test=dec_reset_short",
       "+test=dec_reset_short_overlap",
       "+test=throughput",
-      "+test=dec_reset_setting"
+      "+test=dec_reset_setting",
+      "+test=round_robin_turn"
     ]
   },
   "spec": "doc/plan.rst",

@@ -32,6 +32,8 @@ module ldpc_cluster_tb;
     //   reset and write dec_reset_setting (a one-cycle and a six-cycle dec_rst_n ending as a setting
     //                   write ends, W0 from 8 ns before R0 to 6 ns after it, then llr_ready and the
     //                   engine of a codeword 20 ns after W0)
+    //   turn to 0       round_robin_turn (engines 0 and 7 only, engine 0 ending 16 cycles before
+    //                   to 16 after engine 7's last beat, then engine 7's next result)
 
     localparam int SYMBOLS = 1152;
     localparam int BEATS = 72;
@@ -1163,6 +1165,7 @@ module ldpc_cluster_tb;
     `RUN("dec_reset_short_overlap", run_dec_reset_short_overlap())
     `RUN("throughput", run_throughput())
     `RUN("dec_reset_setting", run_dec_reset_setting())
+    `RUN("round_robin_turn", run_round_robin_turn())
 
     // Each run has a limit in simulated time well above its length.
     initial begin : watchdog

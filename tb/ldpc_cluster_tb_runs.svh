@@ -162,15 +162,15 @@
     // The first symbol is held and then let go so that the last, with no
     // gaps, is taken at edge last_cycle. The sender offers a symbol at the
     // falling edge after it sees the hold lifted.
-    task automatic send_ending_at(int index, longint last_cycle, output int tag);
+    task automatic send_ending_at(int index, longint last_cycle, output int tag, input int length = SYMBOLS);
         send_hold_at = 0;
-        send_codeword(index, SYMBOLS, 0);
+        send_codeword(index, length, 0);
         tag = send_queue[$].tag;
         while (!(send_active && sending.tag == tag))
             dec_step();
-        if (dec_cycle > last_cycle - SYMBOLS - 1)
+        if (dec_cycle > last_cycle - length - 1)
             fail($sformatf("tag %02h cannot end its load at cycle %0d any more", tag, last_cycle));
-        while (dec_cycle < last_cycle - SYMBOLS - 1)
+        while (dec_cycle < last_cycle - length - 1)
             dec_step();
         #(SETTLE);
         send_hold_at = -1;
@@ -1784,3 +1784,88 @@
         check_counters("after resets near setting writes");
     endtask
 
+    // ------------------------------------------------------------------
+    // round robin from engine 7 back to engine 0
+
+    // Only engines 0 and 7 may be enabled. A framing result on engine 7
+    // leaves, and a framing codeword on engine 0 ends so that its result,
+    // alone, would begin delta cycles after engine 7's last beat. A second
+    // codeword on engine 7 follows it at once. Engine 0's result must be
+    // taken next, within 300 cycles of its last symbol or of engine 7's last
+    // beat, whichever is later, and ahead of engine 7's second result.
+    localparam int TURN_SYMBOLS = 20;
+
+    longint turn_unload_cycles;
+    longint turn_latency[2];
+
+    task automatic round_robin_turn_trial(int delta);
+        int tags[3];
+        longint first_beat;
+        longint planned_last;
+        longint engine0_last;
+        longint engine7_last;
+        longint engine7_end;
+        longint waited;
+        string what;
+
+        what = $sformatf("engine 0's result due %0d cycles after engine 7's last beat", delta);
+
+        // engine 7 alone enabled for the first codeword
+        set_ctrl(32'h0000_8001);
+        send_codeword(pick("clean", 0), TURN_SYMBOLS, 0);
+        tags[0] = send_queue[$].tag;
+        wait_loaded(tags[0], what);
+        engine7_last = pending[tags[0]].last_cycle;
+        set_ctrl(32'h0000_8101);
+        while (!first_beat_cycles.exists(tags[0]) || first_beat_cycles[tags[0]] < engine7_last)
+            dec_step();
+        first_beat = first_beat_cycles[tags[0]];
+
+        planned_last = first_beat + turn_unload_cycles + longint'(delta) - turn_latency[0];
+        send_ending_at(pick("clean", 1), planned_last, tags[1], TURN_SYMBOLS);
+        engine0_last = pending[tags[1]].last_cycle;
+        send_codeword(pick("clean", 2), TURN_SYMBOLS, 0);
+        tags[2] = send_queue[$].tag;
+        while (pending.exists(tags[0]))
+            dec_step();
+        engine7_end = last_result_cycle;
+        wait_loaded(tags[2], what);
+        wait_results(5_000, what);
+
+        if (served_tags.size() < 3 || served_tags[$ - 2] != tags[0] || served_tags[$ - 1] != tags[1]
+                || served_tags[$] != tags[2])
+            fail($sformatf("%s: results left as tags %p, expected %p", what, served_tags[$ - 2:$], tags));
+        if (first_beat_cycles.exists(tags[1]) && first_beat_cycles[tags[1]] > engine0_last) begin
+            waited = first_beat_cycles[tags[1]] - (engine0_last > engine7_end ? engine0_last : engine7_end);
+            if (waited > RESULT_START_CYCLES)
+                fail($sformatf("%s: engine 0's result began %0d cycles after the later of its last symbol and engine 7's last beat, limit %0d",
+                               what, waited, RESULT_START_CYCLES));
+            $display("%s: engine 7's last beat at %0d, engine 0's last symbol at %0d, its first beat at %0d (%0d after engine 7's last beat), engine 7's next result at %0d",
+                     what, engine7_end - first_beat, engine0_last - first_beat, first_beat_cycles[tags[1]] - first_beat,
+                     first_beat_cycles[tags[1]] - engine7_end,
+                     first_beat_cycles.exists(tags[2]) ? first_beat_cycles[tags[2]] - first_beat : -1);
+        end
+    endtask
+
+    task automatic run_round_robin_turn();
+        int tags[2];
+        longint last_symbol;
+
+        // each engine's framing result alone, and engine 7's unload
+        for (int engine = 0; engine < 2; engine++) begin
+            set_ctrl(engine == 0 ? 32'h0000_0101 : 32'h0000_8001);
+            send_codeword(pick("clean", engine), TURN_SYMBOLS, 0);
+            tags[engine] = send_queue[$].tag;
+            wait_loaded(tags[engine], "a framing result alone");
+            last_symbol = pending[tags[engine]].last_cycle;
+            wait_results(5_000, "a framing result alone");
+            turn_latency[engine] = first_beat_cycles[tags[engine]] - last_symbol;
+        end
+        turn_unload_cycles = last_result_cycle - first_beat_cycles[tags[1]];
+        $display("round robin turn: a framing result begins %0d cycles after its last symbol on engine 0 and %0d on engine 7, and engine 7's takes %0d cycles from its first beat to its last",
+                 turn_latency[0], turn_latency[1], turn_unload_cycles);
+
+        for (int delta = -16; delta <= 16; delta++)
+            round_robin_turn_trial(delta);
+        check_counters("after the round-robin turns");
+    endtask
