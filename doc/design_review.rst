@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work, against the requirements alone, by working concrete cases through it.
 Each row below is a fault shown by a failing case, with the fix now in the design specification and the test or
-run that covers it. Rows R1 to R16 come from that review. Rows C1 to C4 are cases found later and settled the
+run that covers it. Rows R1 to R16 come from that review. Rows C1 to C7 are cases found later and settled the
 same way. Rows R6 and C2 also record a later change to their crossings and what working its specification through
-found.
+found. Rows D1 to D4 come from the same kind of review of the unload and reset change of rows C5 and C6, given the
+requirements and both specifications only.
 
 Testbench runs are named by their plusargs (``+test=NAME``), and physical checks by their records in ``runs/``.
 
@@ -223,3 +224,62 @@ Testbench runs are named by their plusargs (``+test=NAME``), and physical checks
      - the top's slack check (run *cluster signoff 3*; run *cluster route 10*, the top on the fourth engine
        layout: hold +17.9 ps at FF in sign-off's timing checks; run *release 2*, the top rebuilt by ``make
        signoff``: hold +18.0 ps, closed; run *closure 1*: +23.4 ps)
+   * - C5
+     - A one-cycle ``dec_rst_n`` while engine 1's result leaves and engine 2's waits. The collector and the
+       dispatcher ran from R2, the edge at which the engines take their reset values, so they registered the
+       engines' ``out_valid`` and ``stat_idle`` from before the reset. The collector then started engine 1, which
+       held no result, and waited for a last beat that never came, so the next codeword's result stayed inside.
+     - serious
+     - The top units' reset copies are held one edge longer, so the top and the engines run from R3, and the
+       stall count's own extension goes.
+     - ``dec_reset_short`` (nine beat positions of the leaving result, with two-cycle controls) and
+       ``dec_reset_short_overlap`` (the reset ending inside ``fab_rst_n``, then a full decode), both failing
+       before the change
+   * - C6
+     - A stream of codewords that converge in one iteration left at 2,022 cycles per codeword and at two
+       iterations 3,753, against the specification's 1,900 and 3,600, because the unload read one posterior a
+       cycle and a result took 1,137 cycles to leave an engine.
+     - moderate
+     - The five posterior banks are read side by side, each through its own block columns, into a two-half
+       buffer per bank. A result now leaves in 249 cycles, and the stream measures 1,911 and 3,642.
+     - ``throughput`` (limits 2% over the stated rates), the engine bench's ``unload`` run and every regression
+       run with ``out_ready`` high (at most 300 cycles), all failing before the change
+   * - C7
+     - The scan shift check ran only on early placed databases, while clock-gate cloning, hold and repair
+       buffers and flavour swaps later changed the chains, and the integration notes' chain table no longer
+       matched the netlists.
+     - moderate
+     - ``make checks``, and so ``make signoff``, runs the check on both levels' final netlists, and the table is
+       generated from that run.
+     - the project's checks of each ``make signoff``
+   * - D1
+     - A setting write whose data phase ends just after R0 drops the qualifier before the settings copy runs at
+       R3, so ``llr_ready`` rises only after the qualifier returns at W3, past R8, although no write was crossing
+       at R0 as the exception then read.
+     - moderate
+     - The exception covers a qualifier low at any edge from R0 to R4.
+     - ``dec_reset_setting`` (setting writes ending from 8 ns before R0 to just past R4, after one-cycle and
+       six-cycle resets; ``llr_ready`` rose at R6 to R14, each at least two edges inside its bound)
+   * - D2
+     - The engine's reset rule, "the second edge that samples its ``dec_rst_n`` low", names no edge for a
+       one-cycle reset at the engine's port.
+     - moderate
+     - The rule gives every edge after the first low one, up to and including the first high one, and the first
+       running edge.
+     - ``dec_reset_short``
+   * - D3
+     - The round-robin text did not say that the engine just served cannot be chosen again at the next choice,
+       where with engines 0 and 7 enabled a result of engine 0 would wait for engine 7's next one.
+     - moderate
+     - The specification states when the choice is made and that the engine just served shows ``out_valid``
+       low by then.
+     - ``round_robin_turn`` (engines 0 and 7 only, engine 0 finishing 16 cycles before to 16 cycles after engine
+       7's last beat; no turn lost)
+   * - D4
+     - "``llr_ready`` may rise after R2" was one edge looser than the design, the results' spacing read 73 cycles
+       where the port gives at least 143, the reset paragraph claimed a reset on every flip-flop although the
+       event pulses have none, and the plan's worst iteration figure was stale.
+     - minor
+     - Each statement corrected.
+     - none needed
+
