@@ -75,12 +75,7 @@
       "+test=dec_reset_unload",
       "+test=fab_reset",
       "+test=settings",
-      "+test=short_codeword",
-      "+test=dec_reset_short",
-      "+test=dec_reset_short_overlap",
-      "+test=throughput",
-      "+test=dec_reset_setting",
-      "+test=round_robin_turn"
+      "+test=short_codeword"
     ]
   },
   "spec": "doc/plan.rst",

@@ -8,7 +8,7 @@ module ldpc_cluster_tb;
     //   R4              fab_reset (a write and reads in the first cycle after fab_rst_n)
     //   R5              settings, dec_reset_load, dec_reset_decode, dec_reset_unload, fab_reset
     //   R6              dec_reset_load, dec_reset_decode, dec_reset_unload, fab_reset
-    //   R7, R16         workload (iteration and stall cycles)
+    //   R7, R16         workload (iteration and stall cycles, a three-iteration decode included)
     //   R8, R9          converge, cap, workload (every beat against the model, R8 vectors included)
     //   R10             every run (the project's own macro models)
     //   R11             registers (back-to-back setting writes, then the cap a decode uses)
@@ -25,15 +25,15 @@ module ldpc_cluster_tb;
     //                   preference on either word)
     //   fail with done  registers (IRQ_STATUS read at every fab_clk edge as a result fails on each
     //                   engine, at three fab_clk phases)
-    //   one-cycle reset dec_reset_short (a result leaving at beats 0 to 69 and one waiting, then a
-    //                   framing result on engine 0 and the round-robin order), dec_reset_short_overlap
-    //                   (the same reset ending while fab_rst_n is low, then a full decode)
-    //   stream rates    throughput (one and two iterations, over whole rounds of eight)
-    //   reset and write dec_reset_setting (a one-cycle and a six-cycle dec_rst_n ending as a setting
-    //                   write ends, W0 from 8 ns before R0 to 6 ns after it, then llr_ready and the
-    //                   engine of a codeword 20 ns after W0)
-    //   turn to 0       round_robin_turn (engines 0 and 7 only, engine 0 ending 16 cycles before
-    //                   to 16 after engine 7's last beat, then engine 7's next result)
+    //   one-cycle reset dec_reset_unload (a result leaving at beats 0 to 69 and one waiting, then a
+    //                   framing result on engine 0 and the round-robin order; the same reset ending
+    //                   while fab_rst_n is low, then a full decode)
+    //   stream rates    workload (one and two iterations, over the second round of eight)
+    //   reset and write settings (a one-cycle and a six-cycle dec_rst_n ending as a setting write
+    //                   ends, W0 from 8 ns before R0 to 6 ns after it, then llr_ready and the engine
+    //                   of a codeword 20 ns after W0)
+    //   turn to 0       backpressure (engines 0 and 7 only, engine 0 ending 16 cycles before to 16
+    //                   after engine 7's last beat, then engine 7's next result)
 
     localparam int SYMBOLS = 1152;
     localparam int BEATS = 72;
@@ -1157,15 +1157,10 @@ module ldpc_cluster_tb;
     `RUN("registers", run_registers())
     `RUN("dec_reset_load", run_dec_reset("load"))
     `RUN("dec_reset_decode", run_dec_reset("decode"))
-    `RUN("dec_reset_unload", run_dec_reset("unload"))
+    `RUN("dec_reset_unload", run_dec_reset_unload())
     `RUN("fab_reset", run_fab_reset())
     `RUN("settings", run_settings())
     `RUN("short_codeword", run_short_codeword())
-    `RUN("dec_reset_short", run_dec_reset_short())
-    `RUN("dec_reset_short_overlap", run_dec_reset_short_overlap())
-    `RUN("throughput", run_throughput())
-    `RUN("dec_reset_setting", run_dec_reset_setting())
-    `RUN("round_robin_turn", run_round_robin_turn())
 
     // Each run has a limit in simulated time well above its length.
     initial begin : watchdog

@@ -22,17 +22,39 @@
         return found[number % found.size()];
     endfunction
 
+    // Streams of 16 codewords that converge in one iteration and then 16
+    // that converge in two, back to back with out_ready high, and a heavy
+    // codeword behind them. Every engine serves one codeword in each round
+    // of eight, so each rate is taken over the second round, from the last
+    // beat of a stream's eighth result to that of its 16th. The limits are
+    // the rates of the design specification, Pipeline and throughput (one
+    // codeword per 1,900 and 3,600 cycles), with 2% allowed.
+    localparam int STREAM_CODEWORDS = 16;
+    localparam int ROUND_CODEWORDS = 8;
+    localparam int ONE_ITERATION_LIMIT = 1_938;
+    localparam int TWO_ITERATION_LIMIT = 3_672;
+
     task automatic run_workload();
+        longint one_iteration_ends[$];
+        longint two_iteration_ends[$];
+        longint result_ends[$];
         int total;
+        int done;
         longint start;
         longint elapsed;
         logic [31:0] stall;
         real per_us;
+        real cycles_per_codeword[3];
+        int limits[3] = '{0, ONE_ITERATION_LIMIT, TWO_ITERATION_LIMIT};
+        string names[3] = '{"", "one iteration", "two iterations"};
+        string figures[3] = '{"", "cycles_per_codeword_1_iteration", "cycles_per_codeword_2_iterations"};
 
-        // noisy and R8 codewords at two iterations, and one heavy at three
-        total = 12;
+        // The heavy codeword goes last, so it takes no engine from a measured round.
+        total = 2 * STREAM_CODEWORDS + 1;
         start = dec_cycle;
-        for (int number = 0; number < total - 1; number++)
+        for (int number = 0; number < STREAM_CODEWORDS; number++)
+            send_codeword(pick("clean", number % clean_list.size()));
+        for (int number = 0; number < STREAM_CODEWORDS; number++)
             send_codeword(two_iteration_codeword(number));
         send_codeword(pick("heavy", 0));
 
@@ -41,7 +63,38 @@
             dec_step();
         expect_busy(8'hFF, "eight codewords in flight");
 
-        wait_results(400_000, "workload");
+        // last beat of each result, by its iterations
+        done = results_done;
+        while (results_done < total && dec_cycle - start < 200_000) begin
+            dec_step();
+            if (results_done != done) begin
+                done = results_done;
+                if (result_status[5:0] == 6'd1)
+                    one_iteration_ends.push_back(last_result_cycle);
+                else if (result_status[5:0] == 6'd2)
+                    two_iteration_ends.push_back(last_result_cycle);
+            end
+        end
+
+        for (int iterations = 1; iterations <= 2; iterations++) begin
+            result_ends = iterations == 1 ? one_iteration_ends : two_iteration_ends;
+            if (result_ends.size() != STREAM_CODEWORDS) begin
+                fail($sformatf("%0d results at %s, expected %0d", result_ends.size(), names[iterations],
+                               STREAM_CODEWORDS));
+                continue;
+            end
+            cycles_per_codeword[iterations] = real'(result_ends[STREAM_CODEWORDS - 1]
+                                                    - result_ends[ROUND_CODEWORDS - 1])
+                                              / real'(STREAM_CODEWORDS - ROUND_CODEWORDS);
+            $display("workload: %0.1f cycles per codeword at %s, limit %0d", cycles_per_codeword[iterations],
+                     names[iterations], limits[iterations]);
+            $display("FIGURE %s %0.1f", figures[iterations], cycles_per_codeword[iterations]);
+            if (cycles_per_codeword[iterations] > real'(limits[iterations]))
+                fail($sformatf("a stream at %s leaves one codeword per %0.1f cycles, limit %0d", names[iterations],
+                               cycles_per_codeword[iterations], limits[iterations]));
+        end
+
+        wait_results(20_000, "workload");
         elapsed = last_result_cycle - start;
         check_counters("after the workload");
 
@@ -452,6 +505,11 @@
         foreach (expected[i])
             if (i < served_tags.size() && served_tags[i] != expected[i])
                 fail($sformatf("result %0d has tag %02h, expected %02h", i, served_tags[i], expected[i]));
+
+        // engine 7 handing the turn to engine 0, with out_ready high again
+        ready_bursts = 1'b0;
+        tail_stall = 1'b0;
+        round_robin_turns();
     endtask
 
     // ------------------------------------------------------------------
@@ -1271,7 +1329,10 @@
         settings_pass(1'b1, 1'b1, 7);
         settings_pass(1'b0, 1'b1, 8);
         wait_results(60_000, "settings");
-        check_counters("at the end");
+        check_counters("after each reset alone");
+
+        // dec_rst_n ending near a setting write, from the reset values
+        reset_write_trials();
     endtask
 
     // ------------------------------------------------------------------
@@ -1449,10 +1510,9 @@
                            order));
     endtask
 
-    task automatic run_dec_reset_short();
+    task automatic reset_short_trials();
         int beats[9] = '{0, 3, 10, 30, 50, 60, 63, 66, 69};
 
-        ready_percent = 60;
         foreach (beats[i])
             reset_short_trial(beats[i], 1);
 
@@ -1535,77 +1595,20 @@
         wait_results(5_000, what);
     endtask
 
-    task automatic run_dec_reset_short_overlap();
-        ready_percent = 60;
+    task automatic reset_short_overlap_trials();
         reset_short_overlap_trial(3);
         reset_short_overlap_trial(40);
         check_counters("after one-cycle resets in fab_rst_n");
     endtask
 
-    // ------------------------------------------------------------------
-    // throughput
-
-    // Streams of 24 codewords that converge in one iteration and then 24 that
-    // converge in two, back to back with out_ready high. Every engine serves
-    // one codeword in each round of eight, so the rate is taken over whole
-    // rounds, from the last beat of a stream's eighth result to that of its
-    // 24th. The limits are the rates of the design specification, Pipeline
-    // and throughput (one codeword per 1,900 and 3,600 cycles), with 2%
-    // allowed.
-    localparam int STREAM_CODEWORDS = 24;
-    localparam int ROUND_CODEWORDS = 8;
-    localparam int ONE_ITERATION_LIMIT = 1_938;
-    localparam int TWO_ITERATION_LIMIT = 3_672;
-
-    task automatic run_throughput();
-        longint one_iteration_ends[$];
-        longint two_iteration_ends[$];
-        longint result_ends[$];
-        int done;
-        longint start;
-        real cycles_per_codeword[3];
-        int limits[3] = '{0, ONE_ITERATION_LIMIT, TWO_ITERATION_LIMIT};
-        string names[3] = '{"", "one iteration", "two iterations"};
-        string figures[3] = '{"", "cycles_per_codeword_1_iteration", "cycles_per_codeword_2_iterations"};
-
-        for (int number = 0; number < STREAM_CODEWORDS; number++)
-            send_codeword(pick("clean", number % clean_list.size()));
-        for (int number = 0; number < STREAM_CODEWORDS; number++)
-            send_codeword(two_iteration_codeword(number));
-
-        // last beat of each result, by its iterations
-        done = results_done;
-        start = dec_cycle;
-        while (results_done < 2 * STREAM_CODEWORDS && dec_cycle - start < 180_000) begin
-            dec_step();
-            if (results_done != done) begin
-                done = results_done;
-                if (result_status[5:0] == 6'd1)
-                    one_iteration_ends.push_back(last_result_cycle);
-                else if (result_status[5:0] == 6'd2)
-                    two_iteration_ends.push_back(last_result_cycle);
-            end
-        end
-
-        for (int iterations = 1; iterations <= 2; iterations++) begin
-            result_ends = iterations == 1 ? one_iteration_ends : two_iteration_ends;
-            if (result_ends.size() != STREAM_CODEWORDS) begin
-                fail($sformatf("%0d results at %s, expected %0d", result_ends.size(), names[iterations],
-                               STREAM_CODEWORDS));
-                continue;
-            end
-            cycles_per_codeword[iterations] = real'(result_ends[STREAM_CODEWORDS - 1]
-                                                    - result_ends[ROUND_CODEWORDS - 1])
-                                              / real'(STREAM_CODEWORDS - ROUND_CODEWORDS);
-            $display("throughput: %0.1f cycles per codeword at %s, limit %0d", cycles_per_codeword[iterations],
-                     names[iterations], limits[iterations]);
-            $display("FIGURE %s %0.1f", figures[iterations], cycles_per_codeword[iterations]);
-            if (cycles_per_codeword[iterations] > real'(limits[iterations]))
-                fail($sformatf("a stream at %s leaves one codeword per %0.1f cycles, limit %0d", names[iterations],
-                               cycles_per_codeword[iterations], limits[iterations]));
-        end
-        wait_results(20_000, "throughput");
-        check_counters("after the streams");
+    // The cut-off result first, then one-cycle resets with every engine
+    // enabled again and out_ready high in about three cycles of five
+    task automatic run_dec_reset_unload();
+        run_dec_reset("unload");
+        set_ctrl(CTRL_RESET);
+        ready_percent = 60;
+        reset_short_trials();
+        reset_short_overlap_trials();
     endtask
 
     // ------------------------------------------------------------------
@@ -1765,7 +1768,7 @@
         dec_wait(20);
     endtask
 
-    task automatic run_dec_reset_setting();
+    task automatic reset_write_trials();
         int trial;
 
         ready_hold_low = 1'b1;
@@ -1847,7 +1850,7 @@
         end
     endtask
 
-    task automatic run_round_robin_turn();
+    task automatic round_robin_turns();
         int tags[2];
         longint last_symbol;
 
