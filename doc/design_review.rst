@@ -232,9 +232,8 @@ Testbench runs are named by their plusargs (``+test=NAME``), and physical checks
      - serious
      - The top units' reset copies are held one edge longer, so the top and the engines run from R3, and the
        stall count's own extension goes.
-     - ``dec_reset_short`` (nine beat positions of the leaving result, with two-cycle controls) and
-       ``dec_reset_short_overlap`` (the reset ending inside ``fab_rst_n``, then a full decode), both failing
-       before the change
+     - ``dec_reset_unload`` (nine beat positions of the leaving result, with two-cycle controls, and the reset
+       ending inside ``fab_rst_n``, then a full decode), whose one-cycle trials failed before the change
    * - C6
      - A stream of codewords that converge in one iteration left at 2,022 cycles per codeword and at two
        iterations 3,753, against the specification's 1,900 and 3,600, because the unload read one posterior a
@@ -242,7 +241,7 @@ Testbench runs are named by their plusargs (``+test=NAME``), and physical checks
      - moderate
      - The five posterior banks are read side by side, each through its own block columns, into a two-half
        buffer per bank. A result now leaves in 249 cycles, and the stream measures 1,911 and 3,642.
-     - ``throughput`` (limits 2% over the stated rates), the engine bench's ``unload`` run and every regression
+     - ``workload`` (limits 2% over the stated rates), the engine bench's ``unload`` run and every regression
        run with ``out_ready`` high (at most 300 cycles), all failing before the change
    * - C7
      - The scan shift check ran only on early placed databases, while clock-gate cloning, hold and repair
@@ -258,7 +257,7 @@ Testbench runs are named by their plusargs (``+test=NAME``), and physical checks
        at R0 as the exception then read.
      - moderate
      - The exception covers a qualifier low at any edge from R0 to R4.
-     - ``dec_reset_setting`` (setting writes ending from 8 ns before R0 to just past R4, after one-cycle and
+     - ``settings`` (setting writes ending from 8 ns before R0 to just past R4, after one-cycle and
        six-cycle resets; ``llr_ready`` rose at R6 to R14, each at least two edges inside its bound)
    * - D2
      - The engine's reset rule, "the second edge that samples its ``dec_rst_n`` low", names no edge for a
@@ -266,14 +265,14 @@ Testbench runs are named by their plusargs (``+test=NAME``), and physical checks
      - moderate
      - The rule gives every edge after the first low one, up to and including the first high one, and the first
        running edge.
-     - ``dec_reset_short``
+     - ``dec_reset_unload``
    * - D3
      - The round-robin text did not say that the engine just served cannot be chosen again at the next choice,
        where with engines 0 and 7 enabled a result of engine 0 would wait for engine 7's next one.
      - moderate
      - The specification states when the choice is made and that the engine just served shows ``out_valid``
        low by then.
-     - ``round_robin_turn`` (engines 0 and 7 only, engine 0 finishing 16 cycles before to 16 cycles after engine
+     - ``backpressure`` (engines 0 and 7 only, engine 0 finishing 16 cycles before to 16 cycles after engine
        7's last beat; no turn lost)
    * - D4
      - "``llr_ready`` may rise after R2" was one edge looser than the design, the results' spacing read 73 cycles
