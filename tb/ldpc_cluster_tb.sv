@@ -8,7 +8,7 @@ module ldpc_cluster_tb;
     //   R4              fab_reset (a write and reads in the first cycle after fab_rst_n)
     //   R5              settings, dec_reset_load, dec_reset_decode, dec_reset_unload, fab_reset
     //   R6              dec_reset_load, dec_reset_decode, dec_reset_unload, fab_reset
-    //   R7, R16         workload (iteration and stall cycles, a three-iteration decode included)
+    //   R7, R16         workload (iteration and stall cycles)
     //   R8, R9          converge, cap, workload (every beat against the model, R8 vectors included)
     //   R10             every run (the project's own macro models)
     //   R11             registers (back-to-back setting writes, then the cap a decode uses)

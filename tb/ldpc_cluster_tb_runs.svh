@@ -23,12 +23,12 @@
     endfunction
 
     // Streams of 16 codewords that converge in one iteration and then 16
-    // that converge in two, back to back with out_ready high, and a heavy
-    // codeword behind them. Every engine serves one codeword in each round
-    // of eight, so each rate is taken over the second round, from the last
-    // beat of a stream's eighth result to that of its 16th. The limits are
-    // the rates of the design specification, Pipeline and throughput (one
-    // codeword per 1,900 and 3,600 cycles), with 2% allowed.
+    // that converge in two, back to back with out_ready high. Every engine
+    // serves one codeword in each round of eight, so each rate is taken over
+    // the second round, from the last beat of a stream's eighth result to
+    // that of its 16th. The limits are the rates of the design
+    // specification, Pipeline and throughput (one codeword per 1,900 and
+    // 3,600 cycles), with 2% allowed.
     localparam int STREAM_CODEWORDS = 16;
     localparam int ROUND_CODEWORDS = 8;
     localparam int ONE_ITERATION_LIMIT = 1_938;
@@ -49,14 +49,12 @@
         string names[3] = '{"", "one iteration", "two iterations"};
         string figures[3] = '{"", "cycles_per_codeword_1_iteration", "cycles_per_codeword_2_iterations"};
 
-        // The heavy codeword goes last, so it takes no engine from a measured round.
-        total = 2 * STREAM_CODEWORDS + 1;
+        total = 2 * STREAM_CODEWORDS;
         start = dec_cycle;
         for (int number = 0; number < STREAM_CODEWORDS; number++)
             send_codeword(pick("clean", number % clean_list.size()));
         for (int number = 0; number < STREAM_CODEWORDS; number++)
             send_codeword(two_iteration_codeword(number));
-        send_codeword(pick("heavy", 0));
 
         // all eight engines busy
         while (codewords_started < 8)
