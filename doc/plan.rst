@@ -590,18 +590,23 @@ specification by an engineer other than the RTL's author. Its runs are:
 ======================= =====================================================================================
 run                     what it checks
 ======================= =====================================================================================
-``workload``            all eight engines kept busy, every beat against the model, ``FIGURE iteration_cycles``
-                        (worst cycles between iteration starts) and stall cycles, activity for power
+``workload``            streams of codewords that converge in one and in two iterations, with all eight
+                        engines busy, against the stream rates above (at most 2% over), every beat against
+                        the model, ``FIGURE iteration_cycles`` (worst cycles between iteration starts) and
+                        stall cycles, activity for power
 ``converge``            decodes that converge, beats and status against the model
 ``cap``                 decodes that reach the cap at cap 2
 ``framing``             short and long codewords, framing status, and realignment at the next ``llr_last``
-``backpressure``        ``out_ready`` held low and toggled while engines finish
+``backpressure``        ``out_ready`` held low and toggled while engines finish, and the round-robin turn
+                        from engine 7 to engine 0 with only those two enabled
 ``registers``           every register, back-to-back setting writes, unmapped addresses
 ``dec_reset_load``      ``dec_rst_n`` alone while a codeword loads
 ``dec_reset_decode``    ``dec_rst_n`` alone while engines decode
-``dec_reset_unload``    ``dec_rst_n`` alone while results leave
+``dec_reset_unload``    ``dec_rst_n`` alone while results leave, also for one cycle with a second result
+                        waiting and ending inside ``fab_rst_n``
 ``fab_reset``           ``fab_rst_n`` alone in mid-traffic, a transfer in its first cycle after release
-``settings``            settings written an even and an odd number of times, then each reset alone
+``settings``            settings written an even and an odd number of times, then each reset alone, and
+                        ``llr_ready`` after a ``dec_rst_n`` that ends near a setting write
 ``short_codeword``      one symbol with ``llr_last`` right after a ``dec_rst_n`` in mid-load
 ======================= =====================================================================================
 
