@@ -227,7 +227,7 @@ signoff/ldpc_cluster.bumps.toml: flow/bumps_ldpc_cluster.tcl build/flow/ldpc_clu
 	DESIGN=ldpc_cluster OUT=build/flow/ldpc_cluster BUMPS_OUT=$@ $(OPENROAD) -log build/flow/ldpc_cluster/bumps.log $<
 
 # Sign-off of both levels from a clean checkout: each level to GDS, the engine's views from its
-# routed database, signoff on each level, then the project's own layout and clock checks. Thread
+# routed database, signoff on each level, then the project's own layout, clock and scan checks. Thread
 # counts are pinned, so that a rerun gives the same layout. The engine's sign-off runs beside the
 # top's flow, which needs only the engine's views. Every step runs even when one before it misses,
 # and the target fails if any did. RELEASE=1 adds signoff's release run of each level (--release,
@@ -290,11 +290,20 @@ checks:
 	openroad -python -exit scripts/check_layout.py ldpc_cluster build/flow/ldpc_cluster/final.odb || status=1; \
 	openroad -python -exit scripts/clock_layers.py ldpc_engine build/flow/ldpc_engine/final.odb || status=1; \
 	openroad -python -exit scripts/clock_layers.py ldpc_cluster build/flow/ldpc_cluster/final.odb || status=1; \
+	$(PYTHON) scripts/scan_shift.py --level ldpc_engine --netlist build/flow/ldpc_engine/final.v || status=1; \
+	$(PYTHON) scripts/scan_shift.py --level ldpc_cluster --netlist build/flow/ldpc_cluster/final.v || status=1; \
+	$(PYTHON) scripts/scan_shift.py --table || status=1; \
 	scripts/flat_timing.sh ldpc_engine || status=1; \
 	FLAT_JOBS=$(FLAT_JOBS) scripts/flat_timing.sh ldpc_cluster || status=1; \
 	$(PYTHON) scripts/ir_blocks.py build/signoff/ldpc_cluster/ir --block-report build/signoff/ldpc_engine/report.json \
 		|| status=1; \
 	exit $$status
+
+# The Scan table of the integration notes, from the chains that make checks last shifted in the
+# final netlists: make scan-table SCAN_RUN=NAME
+.PHONY: scan-table
+scan-table:
+	$(PYTHON) scripts/scan_shift.py --table --run "$(SCAN_RUN)" --doc doc/integration.rst
 
 # Hand-off to chip integration in build/handoff: the top's GDS and netlist, parasitics and
 # constraints as sign-off timed them, the engine's views and the clock-layer reports, with the

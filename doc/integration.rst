@@ -276,19 +276,18 @@ Scan
 ----
 
 Every flip-flop is on one of 84 chains, each of one clock domain. The chains of engine n use ports 10n to 10n + 9
-and pass through the top as buffered wires with no inversion (checked with the timer). The lengths and
-polarities were measured on the hand-off netlists by shifting a pattern through every chain
-(``scripts/scan_shift.py``). A chain whose output is inverted delivers the complement of the pattern shifted in.
+and pass through the top as buffered wires with no inversion (checked with the timer). ``make checks`` traces
+every chain in the final netlists of both levels and shifts a pattern through it (``scripts/scan_shift.py``),
+which gives the lengths and polarities in the table. Each scan flip-flop inverts, so a chain's polarity follows
+from its length and any inverters on its wires. A chain whose output is inverted delivers the complement of the
+pattern shifted in.
 
-=============================================== ========== ========== ==========
-ports                                           clock      flops      output
-=============================================== ========== ========== ==========
-10n, 10n + 1, 10n + 2, 10n + 4, 10n + 5,        dec_clk    786        true
-10n + 7, 10n + 8 (engine n)
-10n + 3, 10n + 6, 10n + 9 (engine n)            dec_clk    787        inverted
-80, 81, 82 (top)                                dec_clk    786        true
-83 (top)                                        fab_clk    243        inverted
-=============================================== ========== ========== ==========
+The chain table has not yet been generated from the final netlists of both levels of the current layout, since
+no ``make signoff`` of the current RTL has reached the top's checks. ``scripts/scan_shift.py`` writes the table
+here (``make scan-table SCAN_RUN=NAME`` after ``make checks``). The table of earlier netlists was withdrawn, since
+its lengths and polarities no longer hold. On the engine's final netlist of run *closure 2* the check shifted
+965 flip-flops on chain 0 (output inverted) and 966 on each of chains 1 to 9 (output true). The top's chains
+of the current RTL have not been shifted.
 
 To shift, ``scan_en`` is held high, which also opens every clock gate, ``dec_rst_n`` and ``fab_rst_n`` are held
 high, and both clocks run at 100 MHz. ``scan_en`` must be low in functional operation. No chain ends on a

@@ -2,9 +2,12 @@
 """Scan shift simulation through every chain of a level's stitched netlist: scripts/scan_shift.py --help"""
 
 import argparse
+import hashlib
+import json
 import random
 import re
 import sys
+import textwrap
 import time
 from collections import defaultdict
 from pathlib import Path
@@ -21,6 +24,7 @@ CHAINS = {
 }
 CHAIN_LIMIT = 1000
 PATTERN_HEAD = 64
+CHECK_OUT = ROOT / "build/checks/scan_shift"
 
 # Inputs held in shift mode; clocks toggle, everything else is 0
 HELD = {"dec_rst_n": 1, "fab_rst_n": 1, "scan_en": 1}
@@ -51,10 +55,15 @@ def bare(token):
 
 def read_netlist(path):
     """Read the top module of a flat structural netlist as OpenROAD or Yosys writes it."""
-    tokens = TOKEN.findall(Path(path).read_text())
+    text = Path(path).read_text()
+    matches = list(TOKEN.finditer(text))
+    tokens = [match.group() for match in matches]
     netlist = Netlist()
     widths = {}
     position = 0
+
+    def line():
+        return text.count("\n", 0, matches[min(position, len(matches)) - 1].start()) + 1
 
     def take(expected=None):
         nonlocal position
@@ -63,7 +72,7 @@ def read_netlist(path):
         token = tokens[position]
         position += 1
         if expected is not None and token != expected:
-            raise CheckError(f"{path}: expected '{expected}' near token {position}, found '{token}'")
+            raise CheckError(f"{path}: expected '{expected}' on line {line()}, found '{token}'")
         return token
 
     def net_expression():
@@ -77,7 +86,7 @@ def read_netlist(path):
                 if token == "}":
                     return bits
                 if token != ",":
-                    raise CheckError(f"{path}: bad concatenation near token {position}")
+                    raise CheckError(f"{path}: bad concatenation on line {line()}")
         if "'" in token:
             return [f"const:{token}"] * int(token.split("'")[0])
         name = bare(token)
@@ -135,6 +144,8 @@ def read_netlist(path):
             take("=")
             right = net_expression()
             take(";")
+            if len(left) != len(right):
+                raise CheckError(f"{path}: assignment of {len(right)} bits to {len(left)} on line {line()}")
             for target, source in zip(left, right):
                 if target != source:
                     netlist.aliases[target] = source
@@ -488,7 +499,7 @@ def trace_chains(design, level, report):
                         f"ends on {last}" + (", a synchronizer's first stage" if synchronizer else ""))
             for name in members:
                 on_chain[name] = port
-            chains.append({"port": port, "clock": clock, "members": members,
+            chains.append({"port": port, "clock": clock, "own": True, "members": members,
                            "inversions": inversions, "complete": ending == expected_end})
         else:
             # chains of a hardened block: the top only carries them to the block's pins and back
@@ -496,14 +507,21 @@ def trace_chains(design, level, report):
             blocks = [item for item in reached if item[0] != "port" and design.kind.get(item[0]) == "block"]
             detail = "no block input"
             passed = False
+            block = block_chain = None
+            inversions = 0
             if len(blocks) == 1:
                 block, pin, inversions = blocks[0]
                 match = re.match(r"scan_in\[(\d+)\]", pin)
-                out_net = design.bus_pin_net(block, "scan_out", int(match.group(1))) if match else None
+                block_chain = int(match.group(1)) if match else None
+                out_net = design.bus_pin_net(block, "scan_out", block_chain) if match else None
                 back = [item for item in design.through_buffers(out_net, inversions) if item[0] == "port"] if out_net else []
                 passed = len(back) == 1 and back[0][1] == f"scan_out[{port}]" and back[0][2] % 2 == 0
+                if len(back) == 1:
+                    inversions = back[0][2]
                 detail = f"through {block} {pin}" + (f" to {back[0][1]}" if len(back) == 1 else ", not back to a port")
             report.line(passed, f"{label} path", detail)
+            chains.append({"port": port, "clock": clock, "own": False, "members": [], "inversions": inversions,
+                           "complete": passed, "block": block, "block_chain": block_chain})
 
     strays = [name for name in flops if name not in on_chain]
     report.line(not strays, "coverage", f"{len(on_chain)} of {len(flops)} flops on the chains"
@@ -617,24 +635,142 @@ def cut_link(netlist_path, chains, target):
     return chain["port"], victim
 
 
+# Chain table
+
+def sha256(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
+def write_results(build, level, netlist_path, chains, report):
+    """What a run found, for the chain table: each chain's clock, length and polarity."""
+    rows = []
+    for chain in chains:
+        row = {key: chain[key] for key in ("port", "clock", "own", "inversions", "complete")}
+        if chain["own"]:
+            row["flops"] = len(chain["members"])
+        else:
+            row["block"] = chain["block"]
+            row["block_chain"] = chain["block_chain"]
+        rows.append(row)
+    results = {"level": level, "netlist": str(Path(netlist_path).absolute()), "sha256": sha256(netlist_path),
+               "failures": report.failures, "chains": rows}
+    (build / "chains.json").write_text(json.dumps(results, indent=1) + "\n")
+
+
+def read_results(level):
+    path = CHECK_OUT / level / "chains.json"
+    if not path.is_file():
+        raise CheckError(f"no results of the {level} check in {path}")
+    results = json.loads(path.read_text())
+    if results["failures"]:
+        raise CheckError(f"the last {level} check failed ({', '.join(results['failures'][:3])})")
+    netlist = Path(results["netlist"])
+    if not netlist.is_file() or sha256(netlist) != results["sha256"]:
+        raise CheckError(f"{netlist} has changed since the {level} check, which must run again")
+    return results
+
+
+def chain_rows():
+    """The chains as seen at the top's ports, grouped by clock, length and polarity."""
+    engine = {chain["port"]: chain for chain in read_results("ldpc_engine")["chains"]}
+    cluster = read_results("ldpc_cluster")["chains"]
+
+    # Engine n carries its chain k between ports 10n + k of the top.
+    seen = {}
+    for chain in cluster:
+        if chain["own"]:
+            continue
+        port = chain["port"]
+        number, index = divmod(port, 10)
+        if chain["block"] != f"u_engine{number}" or chain["block_chain"] != index:
+            raise CheckError(f"port {port} reaches {chain['block']} chain {chain['block_chain']}, "
+                             f"not u_engine{number} chain {index}")
+        inner = engine.get(index)
+        if inner is None:
+            raise CheckError(f"the engine has no chain {index}")
+        key = (inner["clock"], inner["flops"], (inner["inversions"] + chain["inversions"]) % 2)
+        if seen.setdefault(index, key) != key:
+            raise CheckError(f"chain {index} differs between engines at port {port}")
+    engine_groups = defaultdict(list)
+    for index, key in seen.items():
+        engine_groups[key].append(index)
+
+    cluster_groups = defaultdict(list)
+    for chain in cluster:
+        if chain["own"]:
+            cluster_groups[(chain["clock"], chain["flops"], chain["inversions"] % 2)].append(chain["port"])
+
+    rows = []
+    for groups, owner, label in ((engine_groups, "engine n", lambda index: "10n" if index == 0 else f"10n + {index}"),
+                                 (cluster_groups, "top", str)):
+        for (clock, flops, inverted), ports in sorted(groups.items(), key=lambda item: min(item[1])):
+            ports = ", ".join(label(port) for port in sorted(ports))
+            rows.append((f"{ports} ({owner})", clock, str(flops), "inverted" if inverted else "true"))
+    return rows
+
+
+def table_lines(rows):
+    header = ("ports", "clock", "flops", "output")
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
+
+    return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
+
+
+def write_doc(path, run, table):
+    """Put the table and the run that it comes from into the Scan section of the integration notes."""
+    lines = path.read_text().splitlines()
+    heading = next((index for index in range(len(lines) - 1)
+                    if lines[index] == "Scan" and re.fullmatch(r"-{4,}", lines[index + 1])), None)
+    if heading is None:
+        raise CheckError(f"no section Scan in {path}")
+    start = next((index for index in range(heading + 2, len(lines))
+                  if lines[index].startswith("The chain table") and not lines[index - 1].strip()), None)
+    following = next((index for index in range(heading + 2, len(lines) - 1)
+                      if lines[index].strip() and re.fullmatch(r"([-=~^])\1{3,}", lines[index + 1])), len(lines))
+    if start is None or start > following:
+        raise CheckError(f"no paragraph on the chain table in the Scan section of {path}")
+    end = start
+    while end < len(lines) and lines[end].strip():
+        end += 1
+    if end + 1 < len(lines) and lines[end + 1].startswith("="):
+        borders = 0
+        end += 1
+        while end < len(lines) and borders < 3:
+            borders += lines[end].startswith("=")
+            end += 1
+        if borders < 3:
+            raise CheckError(f"the chain table in {path} does not end")
+    paragraph = textwrap.wrap(f"The chain table below is generated by ``scripts/scan_shift.py`` (``make scan-table``) "
+                              f"from the final netlists of run *{run}*.", 112)
+    lines[start:end] = paragraph + [""] + table
+    path.write_text("\n".join(lines) + "\n")
+
+
+def make_table(run, doc):
+    table = table_lines(chain_rows())
+    sources = " and ".join(read_results(level)["netlist"] for level in ("ldpc_engine", "ldpc_cluster"))
+    target = CHECK_OUT / "scan_chains.rst"
+    target.write_text(f".. Generated by scripts/scan_shift.py --table from {sources}\n\n" + "\n".join(table) + "\n")
+    print("\n".join(table))
+    print(f"INFO table written to {target}")
+    if doc:
+        if not run:
+            raise CheckError("the run that the table comes from must be named")
+        write_doc(Path(doc), run, table)
+        print(f"INFO table written to {doc}")
+
+
 # Main
 
-def latest_database(level):
-    folder = ROOT / "build/flow" / level
-    stages = sorted(folder.glob("[3-6]_*.odb"))
-    if not stages:
-        raise CheckError(f"no database from the scan stage or later in {folder}")
-    final = folder / "6_final.odb"
-    chosen = final if final in stages else stages[-1]
-    newer = [path.name for path in folder.glob("[1-6]_*.odb") if path.stat().st_mtime > chosen.stat().st_mtime]
-    if newer:
-        print(f"WARNING {chosen.name} is older than {', '.join(sorted(newer))}, so the flow may be running again")
-    return chosen
-
-
-def check(level, netlist_path, build, report):
+def check(level, netlist_path, build, report, timeout):
     """Trace the chains, then shift a pattern through each one; return the traced chains."""
     started = time.monotonic()
+    if not Path(netlist_path).is_file():
+        raise CheckError(f"missing netlist {netlist_path}")
     directions = read_lef_directions(netlist_sim.cell_lefs())
     directions["ldpc_engine"] = rtl_directions("ldpc_engine")
     netlist = read_netlist(netlist_path)
@@ -664,7 +800,7 @@ def check(level, netlist_path, build, report):
         (build / "ldpc_engine_stub.v").write_text(engine_stub())
         sources.append(build / "ldpc_engine_stub.v")
     started = time.monotonic()
-    output = netlist_sim.icarus(sources, "scan_shift_tb", build)
+    output = netlist_sim.icarus(sources, "scan_shift_tb", build, timeout)
     print(f"INFO simulated {cycles} shift cycles in {time.monotonic() - started:.1f} s")
     compare(own, patterns, output, cycles, report)
     return chains
@@ -673,23 +809,40 @@ def check(level, netlist_path, build, report):
 def main():
     parser = argparse.ArgumentParser(description="Trace and shift every scan chain of a level's netlist.")
     parser.add_argument("--level", default="ldpc_engine", choices=sorted(CHAINS))
-    parser.add_argument("--odb", help="database to write the netlist from (default: the level's latest stage)")
-    parser.add_argument("--netlist", help="a netlist already written from the database")
+    parser.add_argument("--netlist", help="the netlist to check (default: the level's final netlist)")
+    parser.add_argument("--odb", help="a database to write the netlist from instead")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each of compile and simulation")
     parser.add_argument("--selftest", action="store_true",
                         help="also cut one chain link in a copy and require the check to fail on it")
+    parser.add_argument("--table", action="store_true",
+                        help="write the chain table of both levels from their last checks, and check nothing")
+    parser.add_argument("--run", help="the run that the table comes from, for --doc")
+    parser.add_argument("--doc", help="also write the table into this document's Scan section")
     arguments = parser.parse_args()
 
-    build = ROOT / "build/scan" / arguments.level
+    if arguments.table:
+        try:
+            make_table(arguments.run, arguments.doc)
+        except CheckError as error:
+            print(f"SCAN TABLE FAIL: {error}")
+            return 1
+        return 0
+
+    build = CHECK_OUT / arguments.level
     build.mkdir(parents=True, exist_ok=True)
+    (build / "chains.json").unlink(missing_ok=True)
+    started = time.monotonic()
     report = Report()
     try:
-        if arguments.netlist:
-            netlist_path = Path(arguments.netlist)
-        else:
-            odb = Path(arguments.odb) if arguments.odb else latest_database(arguments.level)
+        if arguments.odb:
+            odb = Path(arguments.odb)
             print(f"INFO database {odb}")
             netlist_path = netlist_sim.write_netlist(odb, build / f"{odb.stem}.v", build / "write_verilog.log")
-        chains = check(arguments.level, netlist_path, build, report)
+        else:
+            netlist_path = Path(arguments.netlist or ROOT / "build/flow" / arguments.level / "final.v")
+        print(f"INFO netlist {netlist_path}")
+        chains = check(arguments.level, netlist_path, build, report, arguments.timeout)
+        write_results(build, arguments.level, netlist_path, chains, report)
 
         if arguments.selftest:
             print("INFO self-test on a copy with one link cut")
@@ -699,7 +852,7 @@ def main():
             print(f"INFO cut the scan input of {victim} on chain {port}")
             bad_report = Report("  bad input: ")
             try:
-                check(arguments.level, bad / "cut.v", bad, bad_report)
+                check(arguments.level, bad / "cut.v", bad, bad_report, arguments.timeout)
             except CheckError as error:
                 bad_report.line(False, "bad input", str(error))
             caught = any(label.startswith(f"chain {port} ") for label in bad_report.failures)
@@ -707,6 +860,7 @@ def main():
     except CheckError as error:
         report.line(False, "scan shift", f"cannot run: {error}")
 
+    print(f"INFO {time.monotonic() - started:.0f} s in all")
     print(f"SCAN SHIFT {'FAIL' if report.failures else 'PASS'} ({len(report.failures)} failures)")
     return 1 if report.failures else 0
 
