@@ -15,18 +15,19 @@ ldpc_cluster,setup_slack_ns,0.027049
 ldpc_cluster,synth_cells,10035
 ldpc_cluster,timed_endpoints,13088
 ldpc_cluster,wire_length_um,346931
-ldpc_engine,bench_decodes_per_us,0.0321
-ldpc_engine,bench_iteration_cycles,13862
+ldpc_engine,bench_decodes_per_us,0.033
+ldpc_engine,bench_iteration_cycles,13863
 ldpc_engine,bench_stall_cycles,375
-ldpc_engine,cell_area_um2,9689.46
+ldpc_engine,bench_unload_cycles,249
+ldpc_engine,cell_area_um2,10294.5
 ldpc_engine,core_area_um2,34774.8
 ldpc_engine,die_area_um2,35187.4
 ldpc_engine,excepted_endpoints,0
 ldpc_engine,exceptions,2
-ldpc_engine,hold_slack_ns,0.007101
+ldpc_engine,hold_slack_ns,0.006209
 ldpc_engine,period_ns,1
-ldpc_engine,power_mw,113.429
-ldpc_engine,setup_slack_ns,0.005439
-ldpc_engine,synth_cells,54309
-ldpc_engine,timed_endpoints,40364
-ldpc_engine,wire_length_um,566475
+ldpc_engine,power_mw,115.586
+ldpc_engine,setup_slack_ns,0.001343
+ldpc_engine,synth_cells,58328
+ldpc_engine,timed_endpoints,43378
+ldpc_engine,wire_length_um,589858

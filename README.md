@@ -12,7 +12,18 @@ OPEN, with its mutant draw (25 of 30) and 3 data slew pins at FF open; the top f
 missed setup by 0.013 ps at aged SS, with 8 data slew pins and the levels check open. The run took 6 hours 48
 minutes.
 
-**The latest build is run *closure 1*, commit f1d231d** (one `make signoff` from an empty build folder, with
+**The current RTL has been laid out at the engine only.** Commit 578f1da changed the RTL: the unload reads
+the five posterior banks side by side, so a result leaves an engine in 249 cycles instead of 1,137 and the
+streams meet the specification's rates (1,911.2 and 3,642.1 cycles per codeword against about 1,900 and 3,600),
+and the top units hold `dec_rst_n` one edge longer, so a one-cycle reset no longer strands a result. Run
+*closure 2*, a `make signoff` from an empty build folder started at that commit, built the engine to GDS, and
+its sign-off failed on one port over the data slew limit (`scan_out[4]`, 97.0 ps at SS against 90 ps), with
+26 checks passed and the mutant draw open at 25 of 30 as before (setup +1.3 ps, hold +6.2 ps). The top
+of the current RTL was still in its flow when this README was written, so it has not been built or signed
+off, and neither level of the current RTL is signed off. The scan shift check now runs in `make checks`; it
+passed on the engine's final netlist of run *closure 2*.
+
+**The latest build of both levels is run *closure 1*, commit f1d231d, of the RTL before commit 578f1da** (one `make signoff` from an empty build folder, with
 the pending rows of commit 97a9422, which differs from it in signoff/pending alone). It is the first to build
 the post-route repair stage at both levels and the top's 25 ps setup margin in the ECO stage. The engine signs
 off OPEN: 27 checks passed and none failed, with only its mutant draw (25 of 30) open. The top signs off OPEN:
@@ -34,37 +45,40 @@ row, the register files in the central column, and the compute cross between the
 ## Targets and results
 
 Figures are at aged SS (0.63 V, 100 C, 4% aging on top of 5% OCV) and rest on the SRAM macros' typical-only
-views, so every timing figure is an estimate. The third column comes from run *closure 1* (commit f1d231d),
-the fourth from the release run, run *release 2* (commit 1392f7c).
+views, so every timing figure is an estimate. The third column comes from run *closure 2* (commit 578f1da, the
+current RTL, engine only, from the flow's own reports, the engine's sign-off and the project's checks run by
+hand), the fourth from run *closure 1* (commit f1d231d), the fifth from the release run, run *release 2*
+(commit 1392f7c).
 
-| target | limit | run *closure 1* | run *release 2* |
-|---|---|---|---|
-| engine setup, `dec_clk` 1.0 GHz, routed | WNS >= 0 | +5.4 ps | +6.1 ps |
-| engine hold, routed | WNS >= 0 | +7.1 ps (FF) | +8.2 ps (FF) |
-| engine clock insertion and skew, flat | 600 ps and 100 ps | 301.8 ps and 97.0 ps (skew with CRPR; 72.5 ps TT, 62.6 ps FF) | 301.4 ps and 94.7 ps |
-| engine share of insertion | 250 ps | 296.2 ps | 295.7 ps |
-| engine clock slew at TT | 60 ps | 51.7 ps | 52.9 ps |
-| engine data slew | 90 ps | none over; worst 83.2 ps (SS) | 3 pins over at FF, worst 91.1 ps |
-| top setup, routed | WNS >= 0 | +27.0 ps (func SS, `u_dispatch` to `scan_out[82]`) | -0.013 ps, one output (`out_last`) |
-| top hold, routed | WNS >= 0 | +23.4 ps (FF) | +18.0 ps (FF) |
-| top data slew | 90 ps | none over; worst `scan_out[24]` 86.3 ps (SS) | 8 pins over at SS, worst 174.1 ps |
-| top clock slew at TT and port skew | 60 ps and 50 ps | 41.0 ps and 22.1 ps | 20.5 ps and 14.0 ps |
-| top flat timing, both netlists | WNS >= 0 | setup +5.4 ps (in `u_engine2`, func SS), hold +7.1 ps (FF) | setup -15.5 ps (`out_last`), hold +8.2 ps |
-| top trunk at the engine pins, aged SS, flat | 200 ps, skew share 16 ps | 222.9 to 226.3 ps, skew share 25.5 ps | 228.8 to 232.2 ps, 26.5 ps |
-| clock insertion and skew through both levels, flat | 600 ps and 100 ps | 519.9 ps and 137.3 ps (CRPR; 101.2 ps TT, 101.7 ps FF) | 525.6 ps and 138.8 ps |
-| iteration cycles (workload run) | at most 15,000 | 13,869 (cluster bench), 13,862 (engine bench) | 13,869 and 13,862 |
-| engine utilization | 45 to 47% | 48.85% at the outline of RTL freeze | 48.65% |
-| SLVT share of placed cells | at most 32% | 12.8% engine, 6.6% top | 12.5% and 6.6% |
-| engine cells | plan: 27,000 placed | 54,309 at synthesis, 73,713 placed | 54,309 and 73,368 |
-| clock wire below its layers | at most 5% | 9.42% engine, 6.73% top | 9.44% and 10.43% |
-| static IR drop | 2% per rail: 0.5% engine, 1.5% top | 0.36% engine; top 1.12% (VDD) and 1.36% (VSS); both at the engines at most 1.43% (estimate) | 0.36%; 1.12% and 1.36%; 1.42% |
-| power, workload at TT | none | 113.4 mW an engine, 916.4 mW the cluster | 113.4 mW and 915.8 mW |
-| line and branch coverage | at least 90% | engine 98.50% and 98.59%; top 98.97% and 99.04% | engine 98.50% and 98.59%; top 98.97% and 99.04% |
-| mutants caught | 85% of 30, 70% of 20 in control | engine 83.3% and 90%; top 100% and 95% | engine 83.3% and 90%; top 100% and 95% |
-| engine outline | goal on die_area_um2, at most 35,400 um2 | 152.6 x 230.6 um, 35,187 um2 | the same |
-| top die | goal on die_area_um2, bounding box at most 425,500 um2 | 345,514 um2 (bounding box 423,345 um2) | the same |
-| DRC, LVS, routing | no marker outside the stock rules, clean | pass at both levels | pass at both levels |
-| sign-off, both levels | SIGNOFF PASS | engine OPEN (mutants); top OPEN (levels) | engine OPEN, top FAIL (slack); release runs FAIL |
+| target | limit | run *closure 2* | run *closure 1* | run *release 2* |
+|---|---|---|---|---|
+| engine setup, `dec_clk` 1.0 GHz, routed | WNS >= 0 | +1.3 ps (sign-off) | +5.4 ps | +6.1 ps |
+| engine hold, routed | WNS >= 0 | +6.2 ps (sign-off) | +7.1 ps (FF) | +8.2 ps (FF) |
+| engine clock insertion and skew, flat | 600 ps and 100 ps | not measured | 301.8 ps and 97.0 ps (skew with CRPR; 72.5 ps TT, 62.6 ps FF) | 301.4 ps and 94.7 ps |
+| engine share of insertion | 250 ps | not measured | 296.2 ps | 295.7 ps |
+| engine clock slew at TT | 60 ps | clocks check passes (10 of 10) | 51.7 ps | 52.9 ps |
+| engine data slew | 90 ps | 1 pin over at SS: `scan_out[4]` 97.0 ps | none over; worst 83.2 ps (SS) | 3 pins over at FF, worst 91.1 ps |
+| top setup, routed | WNS >= 0 | not measured | +27.0 ps (func SS, `u_dispatch` to `scan_out[82]`) | -0.013 ps, one output (`out_last`) |
+| top hold, routed | WNS >= 0 | not measured | +23.4 ps (FF) | +18.0 ps (FF) |
+| top data slew | 90 ps | not measured | none over; worst `scan_out[24]` 86.3 ps (SS) | 8 pins over at SS, worst 174.1 ps |
+| top clock slew at TT and port skew | 60 ps and 50 ps | not measured | 41.0 ps and 22.1 ps | 20.5 ps and 14.0 ps |
+| top flat timing, both netlists | WNS >= 0 | not measured | setup +5.4 ps (in `u_engine2`, func SS), hold +7.1 ps (FF) | setup -15.5 ps (`out_last`), hold +8.2 ps |
+| top trunk at the engine pins, aged SS, flat | 200 ps, skew share 16 ps | not measured | 222.9 to 226.3 ps, skew share 25.5 ps | 228.8 to 232.2 ps, 26.5 ps |
+| clock insertion and skew through both levels, flat | 600 ps and 100 ps | not measured | 519.9 ps and 137.3 ps (CRPR; 101.2 ps TT, 101.7 ps FF) | 525.6 ps and 138.8 ps |
+| stream rate, eight engines (workload run) | about 1,900 and 3,600 cycles per codeword at one and two iterations | 1,911.2 and 3,642.1 | 2,022.1 and 3,753.0 (that RTL in the bench) | not measured |
+| iteration cycles (workload run) | at most 15,000 | 13,869 (cluster bench), 13,857 (engine bench) | 13,869 (cluster bench), 13,862 (engine bench) | 13,869 and 13,862 |
+| engine utilization | 45 to 47% | 51.85% | 48.85% at the outline of RTL freeze | 48.65% |
+| SLVT share of placed cells | at most 32% | 11.6% engine | 12.8% engine, 6.6% top | 12.5% and 6.6% |
+| engine cells | plan: 27,000 placed | 58,340 at synthesis, 78,255 placed | 54,309 at synthesis, 73,713 placed | 54,309 and 73,368 |
+| clock wire below its layers | at most 5% | 13.68% engine | 9.42% engine, 6.73% top | 9.44% and 10.43% |
+| static IR drop | 2% per rail: 0.5% engine, 1.5% top | engine IR check passes | 0.36% engine; top 1.12% (VDD) and 1.36% (VSS); both at the engines at most 1.43% (estimate) | 0.36%; 1.12% and 1.36%; 1.42% |
+| power, workload at TT | none | 115.6 mW an engine | 113.4 mW an engine, 916.4 mW the cluster | 113.4 mW and 915.8 mW |
+| line and branch coverage | at least 90% | engine coverage check passes | engine 98.50% and 98.59%; top 98.97% and 99.04% | engine 98.50% and 98.59%; top 98.97% and 99.04% |
+| mutants caught | 85% of 30, 70% of 20 in control | engine 83.3% and 85% | engine 83.3% and 90%; top 100% and 95% | engine 83.3% and 90%; top 100% and 95% |
+| engine outline | goal on die_area_um2, at most 35,400 um2 | the same | 152.6 x 230.6 um, 35,187 um2 | the same |
+| top die | goal on die_area_um2, bounding box at most 425,500 um2 | not measured | 345,514 um2 (bounding box 423,345 um2) | the same |
+| DRC, LVS, routing | no marker outside the stock rules, clean | pass in the engine | pass at both levels | pass at both levels |
+| sign-off, both levels | SIGNOFF PASS | engine FAIL (slew; mutants open); top not built | engine OPEN (mutants); top OPEN (levels) | engine OPEN, top FAIL (slack); release runs FAIL |
 
 The scan chains hold 892 or 893 flip-flops in the engine and 802 or 803 and 264 at the top, the same in both
 runs (the scan stage's logs). The runs are recorded in
@@ -73,14 +87,14 @@ gives the counts and their causes).
 
 ## What is closed and open
 
-Closed: the specification and the reference model, the full RTL of both levels (frozen, with three changes
+Closed: the specification and the reference model, the full RTL of both levels (frozen, with four changes
 since, each for a reason from a report or a failing test), the top-level testbench (twelve runs, all passing
-on the RTL) and the engine's own bench, which is the engine's main bench, the constraints of both modes, the
-four-state reset check (every register read and `irq` known after each reset alone and both) and the scan
-shift check, coverage, and both levels routed to GDS with no router violation. The interface cases that the
+on the RTL, the workload among them measuring the stream rates against the specification's) and the engine's own bench, which is the engine's main bench, the constraints of both modes, the
+four-state reset check (every register read and `irq` known after each reset alone and both), coverage, and both levels routed to GDS with no router violation. The interface cases that the
 bench could not reach before are tested: two engines finishing in one `dec_clk` cycle (cap run), and an
 IRQ_STATUS write and counter reads meeting an event (unit bench). The clock skew script measures what the
-specification defines, the worst pair with the shared path's derate removed. In run *closure 1* every check of
+specification defines, the worst pair with the shared path's derate removed. On the RTL before commit 578f1da,
+in run *closure 1*, every check of
 the engine passed but its mutant draw, data slew included, and every check of the top passed but levels, which
 waits on the engine: setup and hold in every mode and corner, data and clock slew, port skew, IR drop,
 routing, DRC, LVS, equivalence, power, gate-level simulation, crossings, coverage, the mutant draw and the
@@ -91,6 +105,12 @@ the ECO stage swaps only flavours of the same cell.
 
 
 Open, and listed in signoff/pending where the sign-off command judges it:
+
+- the top of the current RTL: not built, not signed off, and its scan chains not shifted (run *closure 2*
+  ended at this landing with the top in its flow); the integration notes' chain table waits for that run;
+- the engine's data slew: `scan_out[4]` at 97.0 ps at SS against 90 ps (run *closure 2*), on the long net
+  from the end of chain 4 in the compute cross to the north edge, which the post-route repair stage buffered
+  before its full route and did not look at again;
 
 - the engine's mutant draw: 25 of 30 against 85% (runs *release 2* and *closure 1*); reasoning from the RTL
   and a side-by-side comparison over 74 seeded runs, not a proof, find none of the five survivors visible at
@@ -119,9 +139,13 @@ Weaknesses found on the way, not judged by sign-off:
   top runs of run *release 2* and again in run *closure 1*, and reasoning from the RTL, not a proof, holds
   that the mutant arises only after a reset cuts a feed in flight, while the datapath clock is gated off;
 - the event crossing counts two events of one engine only when they are at least seven `dec_clk` cycles
-  apart; the engines' results are at least 73 cycles apart, but the engine's port table does not state it and
-  no assertion checks it. Near the release of `fab_rst_n` a metastable sample can count a fail without its
-  done, and the interface does not state the clock ratio that the pulse crossing needs (design review R6);
+  apart; the engines' results are at least 143 cycles apart, as the design specification states, but no
+  assertion checks it. A result's done and fail events cross on separate synchronizers, so FAIL_COUNT may move
+  one `fab_clk` edge after CW_COUNT, and near the release of `fab_rst_n` a metastable sample can count a fail
+  without its done (design review R6);
+- the cluster bench's twelve runs take 53 s of simulator time by sign-off's measure, against the 40 s above
+  which it notes that gate-level simulation and the mutant check slow down, most of it in `fab_reset`, `cap`,
+  `settings` and the workload's streams;
 - the engine's global route does not converge by itself: its repair rounds left 40 pins over the slew limit
   for the post-route repair stage, which routes every net of the engine again (38 minutes in run *closure 1*);
 - the project's flat timing and sign-off reference the top's `dec_clk` port budgets to different registers:
@@ -140,7 +164,7 @@ Weaknesses found on the way, not judged by sign-off:
 
 ## RTL freeze
 
-The RTL was frozen at commit aa200b7. Three changes have been made since, each with its reason.
+The RTL was frozen at commit aa200b7. Four changes have been made since, each with its reason.
 
 - Commits 7073560 and 7ecbda4, with a reason from a report: the testbench assertions of the engine's units
   (`vn_unit`, `cn_unit`, `c2v_sort`, `bank_port`, `parity_check`, `row_ctrl`) wait for the first reset, as
@@ -160,6 +184,16 @@ The RTL was frozen at commit aa200b7. Three changes have been made since, each w
   one to three `fab_clk` cycles later (the interface specification had disagreed with itself there). The
   change was worked through from the changed specification, with the RTL read only to check agreement, and
   design review rows R6 and C2 record the result with four minor points open.
+
+- Commit 578f1da, with failing tests: after a one-cycle `dec_rst_n` with two results in flight, the collector
+  and the dispatcher ran one edge before the engines took their reset and registered the engines' outputs from
+  before it, so a later result stayed inside (the one-cycle trials of `dec_reset_unload` failed). The top
+  units' reset copies are now held through R2, so the top and the engines run from R3. In the same commit the
+  unload reads the five posterior banks side by side, since one posterior read a cycle made a result take
+  1,137 cycles to leave and the stream missed the specification's rates (the workload's rate limits and the
+  engine benches' unload bound failed, at 2,022 and 3,753 cycles per codeword and 1,137 cycles). A result now
+  leaves in 249 cycles and the streams measure 1,911.2 and 3,642.1. Design review rows C5, C6 and D1 to D4
+  record the change and its review.
 
 From here an RTL change needs a reason from a report, a review finding or a failing test.
 
@@ -209,8 +243,9 @@ trunk's lines the same way.
 The final netlist comes from it. `make signoff` rebuilds both levels to GDS at a pinned eight threads, runs
 `signoff` on the engine beside the top's flow and then on the top, each with `--record`, and ends with the
 project's own checks (`make checks`): the layout check of each level, the share of clock wire below its
-layers, flat timing with clock insertion and skew through the hierarchy (skew with the shared path's derate
-removed), and the estimate of the top's IR drop at the engines from sign-off's own solver files
+layers, a scan shift through every chain of both final netlists (`scripts/scan_shift.py`, which also writes
+the chain table for the integration notes, `make scan-table SCAN_RUN=NAME`), flat timing with clock insertion
+and skew through the hierarchy (skew with the shared path's derate removed), and the estimate of the top's IR drop at the engines from sign-off's own solver files
 (`scripts/ir_blocks.py`). `make signoff RELEASE=1` adds signoff's release run of each level. `make handoff`
 collects the views for chip integration (doc/integration.rst) and checks the engine's views against its routed
 layout.
