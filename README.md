@@ -80,8 +80,7 @@ hand), the fourth from run *closure 1* (commit f1d231d), the fifth from the rele
 | DRC, LVS, routing | no marker outside the stock rules, clean | pass in the engine | pass at both levels | pass at both levels |
 | sign-off, both levels | SIGNOFF PASS | engine FAIL (slew; mutants open); top not built | engine OPEN (mutants); top OPEN (levels) | engine OPEN, top FAIL (slack); release runs FAIL |
 
-The scan chains hold 892 or 893 flip-flops in the engine and 802 or 803 and 264 at the top, the same in both
-runs (the scan stage's logs). The runs are recorded in
+The engine's scan chains hold 965 or 966 flip-flops in run *closure 2* (the scan shift check on its final netlist), and 892 or 893 in the earlier runs; the top's hold 802 or 803 and 264 in runs *closure 1* and *release 2* (the scan stage's logs). The runs are recorded in
 [runs/runs.rst](runs/runs.rst). The design is twice the planned size (the design specification's Size section
 gives the counts and their causes).
 
