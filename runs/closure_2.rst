@@ -77,14 +77,16 @@ layout check                       116 of 117, utilization 51.85%               
 placed cells, cell area            78,255, 10,457.5 um2                          73,713, 9,689.5 um2
 SLVT share                         11.6%                                         12.8%
 clock wire below M5                13.68% (738.1 of 5,394.9 um)                  9.42% (492.2 of 5,224.9 um)
+flat setup, hold (FF)              +1.6 ps, +6.2 ps                              +5.4 ps, +7.1 ps
+insertion, skew at aged SS         319.3 ps, 112.1 ps (79.1 TT, 67.9 FF)         301.8 ps, 97.0 ps
+engine share, skew share           313.6 ps, 124.7 ps                            296.2 ps, 112.5 ps
 scan shift, final netlist          pass: chain 0 965 flops (inverted), chains    not run
                                    1 to 9 966 flops (true); a cut link is
                                    caught by its self-test
 ================================== ============================================= =============================
 
-The bank buffers raised utilization by three points and put more of the tree's wire below M5, both already open
-in signoff/pending. The engine's flat timing (``scripts/flat_timing.sh ldpc_engine``) was not run before this
-record.
+The bank buffers raised utilization by three points, put more of the tree's wire below M5 and took the engine's
+own skew over 100 ps at aged SS (latest ``g_bank[1].u_posterior.u_macro/clk``), all on rows in signoff/pending.
 
 .. image:: closure_2_engine.png
 

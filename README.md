@@ -54,8 +54,8 @@ hand), the fourth from run *closure 1* (commit f1d231d), the fifth from the rele
 |---|---|---|---|---|
 | engine setup, `dec_clk` 1.0 GHz, routed | WNS >= 0 | +1.3 ps (sign-off) | +5.4 ps | +6.1 ps |
 | engine hold, routed | WNS >= 0 | +6.2 ps (sign-off) | +7.1 ps (FF) | +8.2 ps (FF) |
-| engine clock insertion and skew, flat | 600 ps and 100 ps | not measured | 301.8 ps and 97.0 ps (skew with CRPR; 72.5 ps TT, 62.6 ps FF) | 301.4 ps and 94.7 ps |
-| engine share of insertion | 250 ps | not measured | 296.2 ps | 295.7 ps |
+| engine clock insertion and skew, flat | 600 ps and 100 ps | 319.3 ps and 112.1 ps (79.1 ps TT, 67.9 ps FF) | 301.8 ps and 97.0 ps (skew with CRPR; 72.5 ps TT, 62.6 ps FF) | 301.4 ps and 94.7 ps |
+| engine share of insertion | 250 ps | 313.6 ps | 296.2 ps | 295.7 ps |
 | engine clock slew at TT | 60 ps | clocks check passes (10 of 10) | 51.7 ps | 52.9 ps |
 | engine data slew | 90 ps | 1 pin over at SS: `scan_out[4]` 97.0 ps | none over; worst 83.2 ps (SS) | 3 pins over at FF, worst 91.1 ps |
 | top setup, routed | WNS >= 0 | not measured | +27.0 ps (func SS, `u_dispatch` to `scan_out[82]`) | -0.013 ps, one output (`out_last`) |
@@ -114,9 +114,10 @@ Open, and listed in signoff/pending where the sign-off command judges it:
 - the engine's mutant draw: 25 of 30 against 85% (runs *release 2* and *closure 1*); reasoning from the RTL
   and a side-by-side comparison over 74 seeded runs, not a proof, find none of the five survivors visible at
   an engine port;
-- the engine's clock tree: share 296.2 ps against the plan's 250 ps at aged SS; 9.42% of its clock wire below
-  M5 against 5%; utilization 48.85% against the plan's 45 to 47%, at the outline that the specification's die
-  area goal fixes (the post-route repair stage's 395 cells took it from 48.65%);
+- the engine's clock tree and area in run *closure 2*, after the unload's 730 new registers: share 313.6 ps
+  and skew 112.1 ps at aged SS against 250 ps and 100 ps, 13.68% of its clock wire below M5 against 5%, and
+  utilization 51.85% against the plan's 45 to 47% at the outline that the specification's die area goal fixes
+  (run *closure 1*: 296.2 ps, skew 97.0 ps, 9.42% and 48.85%);
 - the top's clock: the trunk reaches the engine pins at 222.9 to 226.3 ps flat against its 200 ps share, and
   skew through both levels is 137.3 ps at aged SS, 101.2 ps at TT and 101.7 ps at FF against 100 ps, with
   insertion passing at 519.9 ps; the engine trees take 293.5 to 293.9 ps of it against their 250 ps share. A
