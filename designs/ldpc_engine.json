@@ -33,9 +33,13 @@
   "bench": {
     "top": "engine_signoff_tb",
     "files": [
+      "tests/engine/engine_bench_pkg.sv",
       "tests/engine/engine_signoff_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "COUNT_SRAM_READS"
+    ],
     "data": [
       "tests/cases"
     ],

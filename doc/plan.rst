@@ -221,6 +221,9 @@ after its beat has been loaded into the port register. The beats leave in symbol
 cycles, so a bank that runs ahead of the port waits. The buffers hold 640 bits per engine. The LLR port
 could load one codeword per 1,152 cycles, so the engines set the rate.
 
+A framing-error result reads no bank. Its 72 beats are zeros and are loaded into the port register without the
+posterior reads, which would cost bank power and serve nothing.
+
 P = 2 would need 26,112 array cycles per iteration and cannot meet the requirement. P = 8 shortens the loop to
 five cycles with three rows interleaved, and since three does not divide 32, each layer ends with a pair, for
 about 6,630 array cycles per iteration. We build P = 4.
@@ -252,7 +255,8 @@ Every macro input and output is registered next to the macro, with no logic betw
 so read data arrives three cycles after the request. The kit's Verilog for these macros cannot be used (the
 register file's model has single-port pins, and the SRAM model ORs each write into the old word), so the project
 keeps its own behavioural models with the Liberty pin names in ``macros/`` and uses them in every simulation
-(design review finding R10).
+(design review finding R10). The SRAM model also counts its reads when the engine's sign-off testbench is built,
+so that the testbench can check bank reads, which no port shows, on the RTL and on the netlists alike.
 
 The top level
 -------------

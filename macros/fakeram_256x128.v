@@ -20,4 +20,15 @@ module fakeram_256x128 (
         end
     end
 
+`ifdef COUNT_SRAM_READS
+    // Reads of all instances together, for the engine's sign-off testbench, which defines
+    // COUNT_SRAM_READS and holds the package. No port of the engine shows them.
+    import engine_bench_pkg::sram_reads;
+
+    always @(posedge clk) begin
+        if (ce_in && !we_in)
+            sram_reads = sram_reads + 1;
+    end
+`endif
+
 endmodule

@@ -1,4 +1,4 @@
-// Sign-off testbench of one engine at its own ports, one run per +test=NAME
+// Sign-off testbench of one engine at its own ports and its SRAM read count, one run per +test=NAME
 `timescale 1ns/1ps
 
 module engine_signoff_tb;
@@ -12,6 +12,11 @@ module engine_signoff_tb;
     // With out_ready always high, a result's 72 beats leave within this many
     // cycles of the first one offered.
     localparam int UNLOAD_LIMIT = 300;
+
+    // Every layer reads the posterior and message words of each symbol twice, and the unload reads
+    // each posterior word once. A framing-error result reads no bank.
+    localparam int ITERATION_READS = 2 * 2 * 3 * SYMBOLS;
+    localparam int UNLOAD_READS = SYMBOLS;
 
     // ------------------------------------------------------------------
     // Verdict
@@ -27,6 +32,7 @@ module engine_signoff_tb;
     int     stall_total = 0;
 
     int    error_count = 0;
+    int    framing_results = 0;
     string test_name = "";
 
     function automatic void fail(string message);
@@ -45,6 +51,7 @@ module engine_signoff_tb;
         end
         if (error_count == 0) begin
             $display("run %s: %0d results, %0d dropped by reset, %0d cycles", test_name, codewords_done, codewords_dropped, cycle);
+            $display("bank reads as expected for every result, %0d of them framing errors", framing_results);
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL %s: %0d errors", test_name, error_count);
@@ -285,6 +292,7 @@ module engine_signoff_tb;
     int          beat = 0;
     int          since_first = 0;
     int          since_return = 0;
+    int unsigned reads_at_last = 0;
 
     // sender
     bit          sending = 1'b0;
@@ -317,6 +325,7 @@ module engine_signoff_tb;
         if (last) begin
             held = HELD_DECODE;
             last_symbol_cycle = cycle;
+            reads_at_last = engine_bench_pkg::sram_reads;
             current_framing = current_symbols != SYMBOLS;
             if (current_framing) begin
                 current_status = 8'h40;
@@ -417,6 +426,20 @@ module engine_signoff_tb;
         end
     endfunction
 
+    // Reads of the SRAM macros from the last symbol to the last beat, as their model counts them.
+    // No port shows these.
+    function automatic void check_bank_reads();
+        int unsigned reads;
+        int unsigned expected;
+        reads = engine_bench_pkg::sram_reads - reads_at_last;
+        expected = current_framing ? 0 : ITERATION_READS * int'(current_status[5:0]) + UNLOAD_READS;
+        if (reads != expected) begin
+            fail($sformatf("codeword %0d: %0d bank reads for status %02h, expected %0d", current.index, reads,
+                           current_status, expected));
+        end
+        framing_results += int'(current_framing);
+    endfunction
+
     // A beat taken at the next rising edge
     function automatic void take_beat();
         logic [63:0] expected;
@@ -433,6 +456,7 @@ module engine_signoff_tb;
         end
         beat++;
         if (beat == BEATS) begin
+            check_bank_reads();
             unload_cycles = cycle + 1 - first_offer_cycle;
             first_offer_cycle = -1;
             held = HELD_RETURN;
