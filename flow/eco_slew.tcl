@@ -157,7 +157,11 @@ est::set_parasitics_src placement
 # that were left driven across the engine's height. The resizer judges a net on its own estimate
 # of the wire, which read one net's 25 um branch as under the limit where the routed slew was
 # 99 ps, so a data net still over the limit in a later round gets a wider margin. Repeaters every
-# 30 um on every data net instead read setup at SS as -17.0 ps against +5.2 ps before.
+# 30 um on every data net instead read setup at SS as -17.0 ps against +5.2 ps before. A net that
+# ends on a port takes repeaters every 20 um: the port lies on the die's edge, where the route to
+# it detours, and scan_out[4]'s last 47 um, estimated under the limit, routed as 84 um and read
+# 102.5 ps at SS (run closure 2).
+set port_repeater_distance 20.0
 set slower_buffers [get_lib_cells {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_R INV*}]
 for {set round 1} {$round <= 3} {incr round} {
     set clock_nets {}
@@ -189,7 +193,8 @@ for {set round 1} {$round <= 3} {incr round} {
     set_dont_use $kit_dont_use
     set data_margin [expr {15.0 + 20.0 * ($round - 1)}]
     dict for {name net} $data_nets {
-        rsz::repair_net_cmd $net [sta::distance_ui_sta 50.0] $data_margin 10.0
+        set distance [expr {[llength [[sta::sta_to_db_net $net] getBTerms]] ? $port_repeater_distance : 50.0}]
+        rsz::repair_net_cmd $net [sta::distance_ui_sta $distance] $data_margin 10.0
     }
 }
 report_state "after the slew repair, repaired nets estimated"
