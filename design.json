@@ -54,10 +54,15 @@
   "bench": {
     "top": "ldpc_cluster_tb",
     "files": [
+      "tests/engine/engine_bench_pkg.sv",
       "tb/ldpc_cluster_tb.sv"
     ],
     "inc": [
       "tb"
+    ],
+    "defines": [
+      "COUNT_SRAM_READS",
+      "COUNT_STORE_CLOCKS"
     ],
     "data": [
       "tests/cases"

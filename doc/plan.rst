@@ -255,8 +255,11 @@ Every macro input and output is registered next to the macro, with no logic betw
 so read data arrives three cycles after the request. The kit's Verilog for these macros cannot be used (the
 register file's model has single-port pins, and the SRAM model ORs each write into the old word), so the project
 keeps its own behavioural models with the Liberty pin names in ``macros/`` and uses them in every simulation
-(design review finding R10). The SRAM model also counts its reads when the engine's sign-off testbench is built,
-so that the testbench can check bank reads, which no port shows, on the RTL and on the netlists alike.
+(design review finding R10). The SRAM model also counts its reads when a sign-off testbench is built, so that the
+engine's and the cluster's testbenches can check bank reads, which no port shows, on the RTL and on the netlists
+alike. The F and B stores run on the datapath clock, which is gated off outside decodes except during a reset or
+scan shift. The cluster's testbench therefore also counts the register file model's clock edges and expects none
+while every engine is idle.
 
 The top level
 -------------

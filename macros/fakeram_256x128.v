@@ -21,8 +21,8 @@ module fakeram_256x128 (
     end
 
 `ifdef COUNT_SRAM_READS
-    // Reads of all instances together, for the engine's sign-off testbench, which defines
-    // COUNT_SRAM_READS and holds the package. No port of the engine shows them.
+    // Reads of all instances together, for the sign-off testbenches, which define
+    // COUNT_SRAM_READS and hold the package. No port shows them.
     import engine_bench_pkg::sram_reads;
 
     always @(posedge clk) begin

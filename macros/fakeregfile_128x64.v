@@ -24,4 +24,13 @@ module fakeregfile_128x64 (
             rdata_out <= mem[raddr_in];
     end
 
+`ifdef COUNT_STORE_CLOCKS
+    // Clock edges of all instances together, for the cluster's sign-off testbench, which defines
+    // COUNT_STORE_CLOCKS. The stores' clock is gated outside decodes, and no port shows it.
+    import engine_bench_pkg::store_clocks;
+
+    always @(posedge rclk)
+        store_clocks = store_clocks + 1;
+`endif
+
 endmodule

@@ -259,8 +259,12 @@ module ldpc_cluster_tb;
     endfunction
 
     task automatic finish_run();
+        if (!send_active && send_queue.size() == 0 && pending.size() == 0)
+            check_bank_reads("at the end of the run");
         if (error_count == 0) begin
             $display("run %s ended at %0.3f ns after %0d dec cycles", test_name, $realtime, dec_cycle);
+            $display("bank reads as expected for %0d results, and %0d that left ahead of a dec_rst_n unchecked",
+                     reads_checked, reads_unchecked);
             $display("BENCH PASS");
         end
         else begin
@@ -558,6 +562,7 @@ module ldpc_cluster_tb;
     int beat_number = 0;
     int result_tag = 0;
     logic [7:0] result_status = '0;
+    bit result_framing = 1'b0;
     source_t result_source = SOURCE_ZERO;
     int result_index = 0;
     bit out_stalled = 1'b0;
@@ -615,6 +620,7 @@ module ldpc_cluster_tb;
 
         result_tag = int'(out_tag);
         result_status = out_status;
+        result_framing = out_status[6];
         result_source = SOURCE_UNKNOWN;
         served_tags.push_back(result_tag);
         first_beat_cycles[result_tag] = dec_cycle;
@@ -627,6 +633,7 @@ module ldpc_cluster_tb;
         // The status picks among the caps that may be in force.
         entry = pending[result_tag];
         result_index = entry.index;
+        result_framing = entry.framing;
         if (!entry.loaded)
             fail($sformatf("result with tag %02h began before its last symbol was sent", out_tag));
         allowed = "";
@@ -687,6 +694,8 @@ module ldpc_cluster_tb;
         if (out_last || beat_number == BEATS - 1) begin
             if (pending.exists(result_tag))
                 pending.delete(result_tag);
+            reads_expected += result_framing ? 0 : ITERATION_READS * longint'(result_status[5:0]) + UNLOAD_READS;
+            reads_results++;
             results_done++;
             if (!result_status[7])
                 results_fail++;
@@ -741,6 +750,61 @@ module ldpc_cluster_tb;
                 stalled_tag = out_tag;
                 stalled_status = out_status;
                 stalled_last = out_last;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Bank reads and store clocks
+
+    // Every layer reads the posterior and message words of each symbol twice, and the unload reads
+    // each posterior word once. A framing-error result reads no bank.
+    localparam int ITERATION_READS = 2 * 2 * 3 * SYMBOLS;
+    localparam int UNLOAD_READS = SYMBOLS;
+
+    // The SRAM models count the reads of all eight engines together, so the count is judged only
+    // where every engine is idle and every result has left. The reads since the last such point
+    // must then be those of the results that left in between.
+    int unsigned reads_base = 0;
+    longint reads_expected = 0;
+    int reads_results = 0;
+    int reads_checked = 0;
+    int reads_unchecked = 0;
+    logic [4:0] reset_history = '0;
+
+    function automatic void check_bank_reads(string what);
+        int unsigned reads;
+        if (!dec_rst_n || reset_history != '0)
+            return;
+        reads = engine_bench_pkg::sram_reads - reads_base;
+        if (longint'(reads) != reads_expected)
+            fail($sformatf("%s: %0d bank reads since the last idle point, expected %0d for the %0d results that left",
+                           what, reads, reads_expected, reads_results));
+        reads_checked += reads_results;
+        reads_base = engine_bench_pkg::sram_reads;
+        reads_expected = 0;
+        reads_results = 0;
+    endfunction
+
+    // A dec_rst_n cuts off whatever the engines were reading. The macros take the last of those
+    // reads at E3 and nothing new before R5, so the count starts again after E4 (and after each
+    // later edge of a longer reset), and the results that left since the last idle point go
+    // unchecked.
+    int reset_edges = 0;
+
+    always @(posedge dec_clk) begin
+        reset_history <= {reset_history[3:0], !dec_rst_n};
+        reset_edges <= reset_edges + int'(!dec_rst_n);
+    end
+
+    initial begin : reads_after_reset
+        forever begin
+            dec_step();
+            if (reset_history[4]) begin
+                reads_unchecked += reads_results;
+                reads_base = engine_bench_pkg::sram_reads;
+                reads_expected = 0;
+                reads_results = 0;
             end
         end
     end
@@ -1077,13 +1141,27 @@ module ldpc_cluster_tb;
 
     task automatic wait_results(int limit_cycles, string what);
         longint start;
+        bit idle;
+        int unsigned store_clocks;
+        int resets;
         start = dec_cycle;
         while ((send_active || send_queue.size() > 0 || pending.size() > 0) && dec_cycle - start < limit_cycles)
             dec_step();
-        if (send_active || send_queue.size() > 0 || pending.size() > 0)
+        idle = !(send_active || send_queue.size() > 0 || pending.size() > 0);
+        if (!idle)
             fail($sformatf("%s: %0d results still open after %0d cycles", what, pending.size(), limit_cycles));
-        // events show in the counters within five fab_clk cycles
+        else
+            check_bank_reads(what);
+
+        // Events show in the counters within five fab_clk cycles. Meanwhile no engine decodes, so the
+        // stores' clock stands still unless a reset holds the gates open.
+        idle = idle && dec_rst_n && reset_history == '0;
+        store_clocks = engine_bench_pkg::store_clocks;
+        resets = reset_edges;
         fab_wait(6);
+        if (idle && reset_edges == resets && engine_bench_pkg::store_clocks != store_clocks)
+            fail($sformatf("%s: the forward and backward stores took %0d clock edges with every engine idle", what,
+                           engine_bench_pkg::store_clocks - store_clocks));
     endtask
 
     task automatic wait_sent(int limit_cycles, string what);
