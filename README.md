@@ -12,45 +12,44 @@ OPEN, with its mutant draw (25 of 30) and 3 data slew pins at FF open; the top f
 missed setup by 0.013 ps at aged SS, with 8 data slew pins and the levels check open. The run took 6 hours 48
 minutes.
 
-**The current RTL has been laid out at the engine only.** Commit 578f1da changed the RTL: the unload reads
-the five posterior banks side by side, so a result leaves an engine in 249 cycles instead of 1,137 and the
-streams meet the specification's rates (1,911.2 and 3,642.1 cycles per codeword against about 1,900 and 3,600),
-and the top units hold `dec_rst_n` one edge longer, so a one-cycle reset no longer strands a result. Run
-*closure 2*, a `make signoff` from an empty build folder started at that commit, built the engine to GDS, and
-its sign-off failed on one port over the data slew limit (`scan_out[4]`, 97.0 ps at SS against 90 ps), with
-26 checks passed and the mutant draw open at 25 of 30 as before (setup +1.3 ps, hold +6.2 ps). The top
-of the current RTL was still in its flow when this README was written, so it has not been built or signed
-off, and neither level of the current RTL is signed off. The scan shift check now runs in `make checks`; it
-passed on the engine's final netlist of run *closure 2*.
+**The current RTL is laid out at both levels, and neither level is signed off.** Commit 578f1da changed the
+RTL: the unload reads the five posterior banks side by side, so a result leaves an engine in 249 cycles instead
+of 1,137 and the streams meet the specification's rates (1,911.2 and 3,642.1 cycles per codeword against about
+1,900 and 3,600), and the top units hold `dec_rst_n` one edge longer, so a one-cycle reset no longer strands a
+result. Run *closure 2*, a `make signoff` from an empty build folder at that commit, built the engine, and run
+*closure 3* resumed its build folder and built the top. The engine signs off OPEN: 26 checks passed, with one
+port over the data slew limit (`scan_out[4]`, 97.0 ps at SS against 90 ps) and its mutant draw (25 of 30;
+control 19 of 20) open. The top's sign-off passed 28 checks and failed only levels, which reads the engine's report in its own folder, and that folder still held run *closure 2*'s engine sign-off, which said FAIL before the slew pin had its pending row (the rerun that says OPEN was written to a folder of its own). The scan shift check passed on the final netlists of both levels, and the
+integration notes' chain table comes from them. The flow at HEAD differs from the one that built these layouts
+in the post-route repair stage, which now places a repeater every 20 um on nets that end on a port (run
+*engine eco 5*), so the next `make signoff` rebuilds the engine from that stage and the top from its floorplan.
 
-**The latest build of both levels is run *closure 1*, commit f1d231d, of the RTL before commit 578f1da** (one `make signoff` from an empty build folder, with
-the pending rows of commit 97a9422, which differs from it in signoff/pending alone). It is the first to build
-the post-route repair stage at both levels and the top's 25 ps setup margin in the ECO stage. The engine signs
-off OPEN: 27 checks passed and none failed, with only its mutant draw (25 of 30) open. The top signs off OPEN:
-28 checks passed and none failed, with only the levels check open, since it waits on the engine's PASS. Flat
-timing through both netlists now meets setup (+5.4 ps) and hold (+7.1 ps); the clock skew through both levels
-(137.3 ps at aged SS against 100 ps), the trunk and engine shares of insertion, the clock wire below its
-layers and the engine's utilization stay open.
+**Run *closure 1*, commit f1d231d, built both levels of the RTL before commit 578f1da** (one `make signoff` from
+an empty build folder). The engine signed off OPEN with only its mutant draw open, and the top OPEN with only
+the levels check open. Flat timing through both netlists met setup (+5.4 ps) and hold (+7.1 ps); the clock skew
+through both levels (137.3 ps at aged SS against 100 ps), the trunk and engine shares of insertion, the clock
+wire below its layers and the engine's utilization stayed open.
 
-![Top routed](runs/closure_1_top.png)
+![Top routed](runs/closure_3_top.png)
 
-The routed top of run *closure 1*: the south row of five engines, the north row of three mirrored engines
+The routed top of run *closure 3*: the south row of five engines, the north row of three mirrored engines
 west of the notch, and the spine between them with the dispatch, collection and register logic.
 
-![Engine routed](runs/closure_1_engine.png)
+![Engine routed](runs/closure_2_engine.png)
 
-The routed engine of run *closure 1*: five posterior banks in the north row, five message banks in the south
-row, the register files in the central column, and the compute cross between them.
+The routed engine of runs *closure 2* and *closure 3*: five posterior banks in the north row, five message banks
+in the south row, the register files in the central column, and the compute cross between them.
 
 ## Targets and results
 
 Figures are at aged SS (0.63 V, 100 C, 4% aging on top of 5% OCV) and rest on the SRAM macros' typical-only
-views, so every timing figure is an estimate. The third column comes from run *closure 2* (commit 578f1da, the
-current RTL, engine only, from the flow's own reports, the engine's sign-off and the project's checks run by
-hand), the fourth from run *closure 1* (commit f1d231d), the fifth from the release run, run *release 2*
+views, so every timing figure is an estimate. The third column comes from runs *closure 2* and *closure 3* (the RTL and
+flow of commit 578f1da: the engine built in run *closure 2*, the top in run *closure 3*; the engine's sign-off
+and the top's read the benches and pending rows of commits 699e764 and 42bcc46, and the project's checks ran at
+42bcc46), the fourth from run *closure 1* (commit f1d231d), the fifth from the release run, run *release 2*
 (commit 1392f7c).
 
-| target | limit | run *closure 2* | run *closure 1* | run *release 2* |
+| target | limit | runs *closure 2* and *closure 3* | run *closure 1* | run *release 2* |
 |---|---|---|---|---|
 | engine setup, `dec_clk` 1.0 GHz, routed | WNS >= 0 | +1.3 ps (sign-off) | +5.4 ps | +6.1 ps |
 | engine hold, routed | WNS >= 0 | +6.2 ps (sign-off) | +7.1 ps (FF) | +8.2 ps (FF) |
@@ -58,29 +57,31 @@ hand), the fourth from run *closure 1* (commit f1d231d), the fifth from the rele
 | engine share of insertion | 250 ps | 313.6 ps | 296.2 ps | 295.7 ps |
 | engine clock slew at TT | 60 ps | clocks check passes (10 of 10) | 51.7 ps | 52.9 ps |
 | engine data slew | 90 ps | 1 pin over at SS: `scan_out[4]` 97.0 ps | none over; worst 83.2 ps (SS) | 3 pins over at FF, worst 91.1 ps |
-| top setup, routed | WNS >= 0 | not measured | +27.0 ps (func SS, `u_dispatch` to `scan_out[82]`) | -0.013 ps, one output (`out_last`) |
-| top hold, routed | WNS >= 0 | not measured | +23.4 ps (FF) | +18.0 ps (FF) |
-| top data slew | 90 ps | not measured | none over; worst `scan_out[24]` 86.3 ps (SS) | 8 pins over at SS, worst 174.1 ps |
-| top clock slew at TT and port skew | 60 ps and 50 ps | not measured | 41.0 ps and 22.1 ps | 20.5 ps and 14.0 ps |
-| top flat timing, both netlists | WNS >= 0 | not measured | setup +5.4 ps (in `u_engine2`, func SS), hold +7.1 ps (FF) | setup -15.5 ps (`out_last`), hold +8.2 ps |
-| top trunk at the engine pins, aged SS, flat | 200 ps, skew share 16 ps | not measured | 222.9 to 226.3 ps, skew share 25.5 ps | 228.8 to 232.2 ps, 26.5 ps |
-| clock insertion and skew through both levels, flat | 600 ps and 100 ps | not measured | 519.9 ps and 137.3 ps (CRPR; 101.2 ps TT, 101.7 ps FF) | 525.6 ps and 138.8 ps |
+| top setup, routed | WNS >= 0 | +28.8 ps (sign-off) | +27.0 ps (func SS, `u_dispatch` to `scan_out[82]`) | -0.013 ps, one output (`out_last`) |
+| top hold, routed | WNS >= 0 | +15.2 ps (sign-off) | +23.4 ps (FF) | +18.0 ps (FF) |
+| top data slew | 90 ps | none over (electrical check passes) | none over; worst `scan_out[24]` 86.3 ps (SS) | 8 pins over at SS, worst 174.1 ps |
+| top clock slew at TT and port skew | 60 ps and 50 ps | clocks check passes (16 of 16) | 41.0 ps and 22.1 ps | 20.5 ps and 14.0 ps |
+| top flat timing, both netlists | WNS >= 0 | setup +3.8 ps (in `u_engine0`, func SS), hold +6.2 ps (FF) | setup +5.4 ps (in `u_engine2`, func SS), hold +7.1 ps (FF) | setup -15.5 ps (`out_last`), hold +8.2 ps |
+| top trunk at the engine pins, aged SS, flat | 200 ps, skew share 16 ps | 229.5 to 233.2 ps, skew share 27.3 ps | 222.9 to 226.3 ps, skew share 25.5 ps | 228.8 to 232.2 ps, 26.5 ps |
+| clock insertion and skew through both levels, flat | 600 ps and 100 ps | 544.1 ps and 151.4 ps (CRPR; 108.3 ps TT, 105.4 ps FF) | 519.9 ps and 137.3 ps (CRPR; 101.2 ps TT, 101.7 ps FF) | 525.6 ps and 138.8 ps |
 | stream rate, eight engines (workload run) | about 1,900 and 3,600 cycles per codeword at one and two iterations | 1,911.2 and 3,642.1 | 2,022.1 and 3,753.0 (that RTL in the bench) | not measured |
 | iteration cycles (workload run) | at most 15,000 | 13,869 (cluster bench), 13,857 (engine bench) | 13,869 (cluster bench), 13,862 (engine bench) | 13,869 and 13,862 |
 | engine utilization | 45 to 47% | 51.85% | 48.85% at the outline of RTL freeze | 48.65% |
-| SLVT share of placed cells | at most 32% | 11.6% engine | 12.8% engine, 6.6% top | 12.5% and 6.6% |
+| SLVT share of placed cells | at most 32% | 11.6% engine, 7.1% top | 12.8% engine, 6.6% top | 12.5% and 6.6% |
 | engine cells | plan: 27,000 placed | 58,340 at synthesis, 78,255 placed | 54,309 at synthesis, 73,713 placed | 54,309 and 73,368 |
-| clock wire below its layers | at most 5% | 13.68% engine | 9.42% engine, 6.73% top | 9.44% and 10.43% |
-| static IR drop | 2% per rail: 0.5% engine, 1.5% top | engine IR check passes | 0.36% engine; top 1.12% (VDD) and 1.36% (VSS); both at the engines at most 1.43% (estimate) | 0.36%; 1.12% and 1.36%; 1.42% |
-| power, workload at TT | none | 115.6 mW an engine | 113.4 mW an engine, 916.4 mW the cluster | 113.4 mW and 915.8 mW |
-| line and branch coverage | at least 90% | engine coverage check passes | engine 98.50% and 98.59%; top 98.97% and 99.04% | engine 98.50% and 98.59%; top 98.97% and 99.04% |
-| mutants caught | 85% of 30, 70% of 20 in control | engine 83.3% and 85% | engine 83.3% and 90%; top 100% and 95% | engine 83.3% and 90%; top 100% and 95% |
+| clock wire below its layers | at most 5% | 13.68% engine, 9.66% top | 9.42% engine, 6.73% top | 9.44% and 10.43% |
+| static IR drop | 2% per rail: 0.5% engine, 1.5% top | engine IR check passes; top 1.14% (VDD) and 1.39% (VSS); both at the engines at most 1.50% (estimate) | 0.36% engine; top 1.12% (VDD) and 1.36% (VSS); both at the engines at most 1.43% (estimate) | 0.36%; 1.12% and 1.36%; 1.42% |
+| power, workload at TT | none | 115.6 mW an engine, 933.6 mW the cluster | 113.4 mW an engine, 916.4 mW the cluster | 113.4 mW and 915.8 mW |
+| line and branch coverage | at least 90% | engine coverage check passes; top 99.00% and 99.06% | engine 98.50% and 98.59%; top 98.97% and 99.04% | engine 98.50% and 98.59%; top 98.97% and 99.04% |
+| mutants caught | 85% of 30, 70% of 20 in control | engine 83.3% and 95%; top 100% and 95% | engine 83.3% and 90%; top 100% and 95% | engine 83.3% and 90%; top 100% and 95% |
 | engine outline | goal on die_area_um2, at most 35,400 um2 | the same | 152.6 x 230.6 um, 35,187 um2 | the same |
-| top die | goal on die_area_um2, bounding box at most 425,500 um2 | not measured | 345,514 um2 (bounding box 423,345 um2) | the same |
-| DRC, LVS, routing | no marker outside the stock rules, clean | pass in the engine | pass at both levels | pass at both levels |
-| sign-off, both levels | SIGNOFF PASS | engine FAIL (slew; mutants open); top not built | engine OPEN (mutants); top OPEN (levels) | engine OPEN, top FAIL (slack); release runs FAIL |
+| top die | goal on die_area_um2, bounding box at most 425,500 um2 | goals check passes (423,350 um2 reported) | 345,514 um2 (bounding box 423,345 um2) | the same |
+| DRC, LVS, routing | no marker outside the stock rules, clean | pass at both levels | pass at both levels | pass at both levels |
+| sign-off, both levels | SIGNOFF PASS | engine OPEN (slew, mutants); top FAIL (levels only) | engine OPEN (mutants); top OPEN (levels) | engine OPEN, top FAIL (slack); release runs FAIL |
 
-The engine's scan chains hold 965 or 966 flip-flops in run *closure 2* (the scan shift check on its final netlist), and 892 or 893 in the earlier runs; the top's hold 802 or 803 and 264 in runs *closure 1* and *release 2* (the scan stage's logs). The runs are recorded in
+The engine's scan chains hold 965 or 966 flip-flops and the top's 802, 802, 803 and 264 in runs *closure 2* and
+*closure 3* (the scan shift check on the final netlists); in the earlier runs the engine's held 892 or 893 and
+the top's the same (the scan stage's logs). The runs are recorded in
 [runs/runs.rst](runs/runs.rst). The design is twice the planned size (the design specification's Size section
 gives the counts and their causes).
 
@@ -105,25 +106,29 @@ the ECO stage swaps only flavours of the same cell.
 
 Open, and listed in signoff/pending where the sign-off command judges it:
 
-- the top of the current RTL: not built, not signed off, and its scan chains not shifted (run *closure 2*
-  ended at this landing with the top in its flow); the integration notes' chain table waits for that run;
+- the top's levels check: it failed in run *closure 3* on the engine's report of run *closure 2* (FAIL), and it
+  waits on the engine's PASS in any case; every other check of the top passed;
 - the engine's data slew: `scan_out[4]` at 97.0 ps at SS against 90 ps (run *closure 2*), on the long net
   from the end of chain 4 in the compute cross to the north edge, which the post-route repair stage buffered
-  before its full route and did not look at again;
-
-- the engine's mutant draw: 25 of 30 against 85% (runs *release 2* and *closure 1*); reasoning from the RTL
-  and a side-by-side comparison over 74 seeded runs, not a proof, find none of the five survivors visible at
-  an engine port;
+  before its full route and did not look at again. The stage now places a repeater every 20 um on port nets,
+  which took the pin to 32.2 ps in run *engine eco 5*, but that run's full route moved a 32-sink net that the
+  repair had left alone from 67.5 to 93.3 ps at SS; the full route's effect on nets that the repair does not
+  touch is open, and no `make signoff` has built the engine with the new spacing;
+- the engine's mutant draw: 25 of 30 against 85% (runs *release 2*, *closure 1* and *closure 3*); reasoning
+  from the RTL and a side-by-side comparison over 74 seeded runs, not a proof, find none of the five survivors
+  visible at an engine port. Control caught 19 of 20 in run *closure 3*, since the engine bench now counts each
+  result's bank reads;
 - the engine's clock tree and area in run *closure 2*, after the unload's 730 new registers: share 313.6 ps
   and skew 112.1 ps at aged SS against 250 ps and 100 ps, 13.68% of its clock wire below M5 against 5%, and
   utilization 51.85% against the plan's 45 to 47% at the outline that the specification's die area goal fixes
   (run *closure 1*: 296.2 ps, skew 97.0 ps, 9.42% and 48.85%);
-- the top's clock: the trunk reaches the engine pins at 222.9 to 226.3 ps flat against its 200 ps share, and
-  skew through both levels is 137.3 ps at aged SS, 101.2 ps at TT and 101.7 ps at FF against 100 ps, with
-  insertion passing at 519.9 ps; the engine trees take 293.5 to 293.9 ps of it against their 250 ps share. A
+- the top's clock: the trunk reaches the engine pins at 229.5 to 233.2 ps flat against its 200 ps share, and
+  skew through both levels is 151.4 ps at aged SS, 108.3 ps at TT and 105.4 ps at FF against 100 ps, with
+  insertion passing at 544.1 ps (run *closure 3*); the engine trees take 310.9 to 311.2 ps of it against their
+  250 ps share. A
   wide rule on the trunk assigned after global routing took the slowest line of an earlier layout from 249.0
   to 212.2 ps but put more clock wire below M6 (run *cluster trunk 1*), and assigned before it, it stopped the
-  global router (run *cluster grid 2*). 6.73% of the top's clock wire lies below M6 against 5%;
+  global router (run *cluster grid 2*). 9.66% of the top's clock wire lies below M6 against 5% (6.73% in run *closure 1*);
 - the engine's Liberty views read up to 46.7 ps more setup slack than flat timing on paths into an engine at
   SS and up to 20.7 ps more hold slack (the hand-off of run *release 2*; no hand-off was built from run
   *closure 1*), and sign-off's timing of the top rests on them, so the project's flat timing through both
@@ -134,18 +139,25 @@ Open, and listed in signoff/pending where the sign-off command judges it:
 
 Weaknesses found on the way, not judged by sign-off:
 
-- the top's mutant check (30 of 30, 19 of 20) leaves `third_valid && third_side.feed` stuck at 1 in
-  `vn_unit`'s push as the one survivor; the check's equivalence proof was stopped by its memory guard in both
-  top runs of run *release 2* and again in run *closure 1*, and reasoning from the RTL, not a proof, holds
+- the top's mutant check (30 of 30, 19 of 20 in run *closure 3*) leaves `third_valid && third_side.feed`
+  stuck at 1 in `vn_unit`'s push as the one survivor; the check's equivalence proof was stopped in both top
+  runs of run *release 2*, in run *closure 1* and in run *closure 3* (yosys ended by a kill signal), and reasoning from the RTL, not a proof, holds
   that the mutant arises only after a reset cuts a feed in flight, while the datapath clock is gated off;
 - the event crossing counts two events of one engine only when they are at least seven `dec_clk` cycles
   apart; the engines' results are at least 143 cycles apart, as the design specification states, but no
   assertion checks it. A result's done and fail events cross on separate synchronizers, so FAIL_COUNT may move
   one `fab_clk` edge after CW_COUNT, and near the release of `fab_rst_n` a metastable sample can count a fail
   without its done (design review R6);
-- the cluster bench's twelve runs take 53 s of simulator time by sign-off's measure, against the 40 s above
-  which it notes that gate-level simulation and the mutant check slow down, most of it in `fab_reset`, `cap`,
-  `settings` and the workload's streams;
+- the cluster bench's twelve runs take 48 s of simulator time by sign-off's measure (run *closure 3*), against
+  the 40 s above which it notes that gate-level simulation and the mutant check slow down, most of it in
+  `fab_reset`, `cap`, `settings` and the workload's streams;
+- the benches' bank-read and store-clock checks rest on the project's own macro models and the bench defines
+  (`COUNT_SRAM_READS`, `COUNT_STORE_CLOCKS`). The cluster bench counts reads of all engines together between
+  points where every engine is idle, skips results cut by a reset or left just before one (11 framing-error
+  results in `dec_reset_unload`), and catches the unload request held high (`row_ctrl.sv:468`) in one run
+  only, `backpressure`. Its store-clock check judges clock gating, a power property, and only in the idle
+  windows after each wait. The engine bench reads each result's count at its last beat, so reads in the
+  unload's last two cycles are not seen;
 - the engine's global route does not converge by itself: its repair rounds left 40 pins over the slew limit
   for the post-route repair stage, which routes every net of the engine again (38 minutes in run *closure 1*);
 - the project's flat timing and sign-off reference the top's `dec_clk` port budgets to different registers:
@@ -234,8 +246,9 @@ copied beside every group of up to 16 registers, memories and gates behind gates
 levels of SLVT buffers join the copies to a root beside the engine's centre. The top's trunk is built by
 `flow/clock_ldpc_cluster.tcl` and its register trees by the tree builder. Global route repairs slew, load and
 setup in up to three rounds after its routes are redone. At both levels a post-route repair stage
-(`flow/eco_slew.tcl`) then buffers the nets within 15 ps of the data slew limit and the paths under 5 ps of
-hold against the extracted routed layout, and routes every net again on its guides (release 1.0 ran it in the
+(`flow/eco_slew.tcl`) then buffers the nets within 15 ps of the data slew limit (with a repeater every 20 um on
+a net that ends on a port, every 50 um on others) and the paths under 5 ps of hold against the extracted routed
+layout, and routes every net again on its guides (release 1.0 ran it in the
 engine only, with a 5 ps margin). The ECO stage swaps cells to other flavours of the same cell against the
 extracted routed database, faster for setup (with a margin of 5 ps in the engine and 25 ps at the top) and for the drivers of pins and ports over the slew limit and
 slower on the data paths of hold misses, and changes no wire; at the top it first balances the `dec_clk`
