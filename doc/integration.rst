@@ -363,3 +363,8 @@ open, no check of either level failing. The top's setup was +27.0 ps and hold +2
 over the limit at either level, and flat timing through both netlists met setup (+5.4 ps) and hold (+7.1 ps).
 The clock items of the table stay open there: skew through both levels 137.3 ps, the trunk 222.9 to 226.3 ps,
 the engine share 296.2 ps, clock wire below its layers 9.42% and 6.73%, and the engine's utilization 48.85%.
+
+The RTL of commit 578f1da, with the faster unload and the longer hold of ``dec_rst_n`` in the top units, was laid
+out in runs *closure 2* (the engine) and *closure 3* (the top), and no hand-off was built from them. The engine
+signed off OPEN with one port over the data slew limit (``scan_out[4]``, 97.0 ps at SS) and its mutant draw
+open, and the top failed only its levels check. The Scan table above comes from their final netlists.
