@@ -9,8 +9,8 @@ FLOW_MODE ?= flow
 PLACE_TIMING_DRIVEN ?= 1
 VIEW_SOURCE ?= final
 FINAL_SOURCE ?= 9_eco
-# The flavour swaps of both levels follow the post-route repair stage (9_slew).
-ECO_SOURCE ?= 9_slew
+# The flavour swaps of both levels follow the post-route repair stages (9_slew, then 9_fix).
+ECO_SOURCE ?= 9_fix
 export DESIGN OUT FLOW_THREADS FLOW_MODE PLACE_TIMING_DRIVEN FINAL_SOURCE ECO_SOURCE
 
 PACKAGE := rtl/ldpc_code_pkg.sv
@@ -36,7 +36,7 @@ OPENROAD = openroad -exit -no_splash -threads $(FLOW_THREADS)
 CONSTRAINTS = constraints/grade.tcl constraints/$(DESIGN).sdc
 SESSION = flow/kit.tcl flow/open.tcl flow/levels.tcl
 
-.PHONY: synth floorplan pdn scan global place report cts global_route route eco eco_slew final gds route_report check abstract ci ci-function ci-layout ci-flow clean
+.PHONY: synth floorplan pdn scan global place report cts global_route route eco eco_slew eco_slew_fix final gds route_report check abstract ci ci-function ci-layout ci-flow clean
 
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/1_floorplan.odb
@@ -136,10 +136,18 @@ $(OUT)/9_eco.odb: $(call stamp,eco)
 # Post-route repair of slew and hold by buffers on the routed database, every net then routed again
 # on its guides. The engine's chain runs it between its route and its flavour swaps.
 eco_slew: $(OUT)/9_slew.odb
-$(eval $(call stamp_rule,eco_slew,flow/eco_slew.tcl flow/extract.tcl $(CONSTRAINTS) $(SESSION),$(OUT)/8_route.odb))
+$(eval $(call stamp_rule,eco_slew,flow/eco_slew.tcl flow/slew_repair.tcl flow/extract.tcl $(CONSTRAINTS) $(SESSION),$(OUT)/8_route.odb))
 
-$(OUT)/9_slew.odb: $(call stamp,eco_slew)
+$(OUT)/9_slew.odb $(OUT)/slew_after.spef &: $(call stamp,eco_slew)
 	$(OPENROAD) -log $(OUT)/eco_slew.log flow/eco_slew.tcl
+
+# A second repair of the nets that the first stage's full route left near the slew limit, only those
+# nets routed again
+eco_slew_fix: $(OUT)/9_fix.odb
+$(eval $(call stamp_rule,eco_slew_fix,flow/eco_slew_fix.tcl flow/slew_repair.tcl flow/extract.tcl $(CONSTRAINTS) $(SESSION),$(OUT)/9_slew.odb $(OUT)/slew_after.spef))
+
+$(OUT)/9_fix.odb: $(call stamp,eco_slew_fix)
+	$(OPENROAD) -log $(OUT)/eco_slew_fix.log flow/eco_slew_fix.tcl
 
 $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v &: $(call stamp,final)
 	$(OPENROAD) -log $(OUT)/final.log flow/final.tcl
