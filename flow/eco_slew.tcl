@@ -16,11 +16,6 @@ set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 
 source [file dirname [info script]]/slew_repair.tcl
-set clock_sinks [clock_sink_pins]
-
-# Data slew limit at every corner and clock slew limit at typical, in ps
-set data_slew_limit 90.0
-set clock_slew_limit 60.0
 
 extract_routed slew_before
 report_state "before repair"

@@ -16,9 +16,6 @@ set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 
 source [file dirname [info script]]/slew_repair.tcl
-set clock_sinks [clock_sink_pins]
-set data_slew_limit 90.0
-set clock_slew_limit 60.0
 
 set_wire_parasitics
 foreach corner $flow_corners {

@@ -219,3 +219,5 @@ proc route_unwired {report} {
     }
     puts "[stage_name]: [detailed_route_num_drvs] router violations"
 }
+
+set clock_sinks [clock_sink_pins]

@@ -71,5 +71,6 @@ release 2, make signoff    both       signoff  -0.013  -0.013   +8.2       0    
 closure 1, make signoff    both       signoff  +27.0   0        +23.4      0     2,929 um2 (top)        closure_1.rst
 closure 2, engine only     engine     signoff  +3.8    0        +5.1       0     10,458 um2 (51.85%)    closure_2.rst
 engine eco 5, port nets    engine     eco      +4.1    0        -0.4       0     n/a                    engine_eco_5.rst
+engine eco 6, second pass  engine     eco      -0.4    -0.4     +5.9       0     n/a                    engine_eco_6.rst
 closure 3, top             cluster    signoff  +28.8   0        +15.2      0     2,965 um2 (top)        closure_3.rst
 ========================== ========== ======== ======= ======== ========== ===== ====================== ==========================================

@@ -21,8 +21,10 @@ result. Run *closure 2*, a `make signoff` from an empty build folder at that com
 port over the data slew limit (`scan_out[4]`, 97.0 ps at SS against 90 ps) and its mutant draw (25 of 30;
 control 19 of 20) open. The top's sign-off passed 28 checks and failed only levels, which reads the engine's report in its own folder, and that folder still held run *closure 2*'s engine sign-off, which said FAIL before the slew pin had its pending row (the rerun that says OPEN was written to a folder of its own). The scan shift check passed on the final netlists of both levels, and the
 integration notes' chain table comes from them. The flow at HEAD differs from the one that built these layouts
-in the post-route repair stage, which now places a repeater every 20 um on nets that end on a port (run
-*engine eco 5*), so the next `make signoff` rebuilds the engine from that stage and the top from its floorplan.
+after the detailed route: the post-route repair stage places a repeater every 20 um on nets that end on a port
+(run *engine eco 5*), and a second stage repairs what its full route leaves near the slew and hold limits and
+routes only those nets again (run *engine eco 6*). The next `make signoff` rebuilds the engine from the first of
+these stages and the top from its floorplan.
 
 **Run *closure 1*, commit f1d231d, built both levels of the RTL before commit 578f1da** (one `make signoff` from
 an empty build folder). The engine signed off OPEN with only its mutant draw open, and the top OPEN with only
@@ -112,8 +114,10 @@ Open, and listed in signoff/pending where the sign-off command judges it:
   from the end of chain 4 in the compute cross to the north edge, which the post-route repair stage buffered
   before its full route and did not look at again. The stage now places a repeater every 20 um on port nets,
   which took the pin to 32.2 ps in run *engine eco 5*, but that run's full route moved a 32-sink net that the
-  repair had left alone from 67.5 to 93.3 ps at SS; the full route's effect on nets that the repair does not
-  touch is open, and no `make signoff` has built the engine with the new spacing;
+  repair had left alone from 67.5 to 93.3 ps at SS. A second stage after it repaired those pins and routed
+  only their nets again, and sign-off's electrical and routing checks then passed on that trial engine, whose
+  setup missed by 0.4 ps on an input path that neither stage touched (run *engine eco 6*); no `make signoff`
+  has built the engine with these stages yet;
 - the engine's mutant draw: 25 of 30 against 85% (runs *release 2*, *closure 1* and *closure 3*); reasoning
   from the RTL and a side-by-side comparison over 74 seeded runs, not a proof, find none of the five survivors
   visible at an engine port. Control caught 19 of 20 in run *closure 3*, since the engine bench now counts each
@@ -235,7 +239,7 @@ goes on without it.
 `build/` is a link to a folder outside the checkout. The flow runs one stage per script with a checkpoint
 after each, and a stage is redone when the content of its inputs changes:
 
-    make synth floorplan pdn scan global place report cts global_route route eco_slew eco final gds DESIGN=ldpc_engine
+    make synth floorplan pdn scan global place report cts global_route route eco_slew eco_slew_fix eco final gds DESIGN=ldpc_engine
     make abstract DESIGN=ldpc_engine
     make gds DESIGN=ldpc_cluster
     make signoff
@@ -248,8 +252,9 @@ levels of SLVT buffers join the copies to a root beside the engine's centre. The
 setup in up to three rounds after its routes are redone. At both levels a post-route repair stage
 (`flow/eco_slew.tcl`) then buffers the nets within 15 ps of the data slew limit (with a repeater every 20 um on
 a net that ends on a port, every 50 um on others) and the paths under 5 ps of hold against the extracted routed
-layout, and routes every net again on its guides (release 1.0 ran it in the
-engine only, with a 5 ps margin). The ECO stage swaps cells to other flavours of the same cell against the
+layout, and routes every net again on its guides (release 1.0 ran it in the engine only, with a 5 ps margin).
+A second stage (`flow/eco_slew_fix.tcl`) reads that route's extraction, buffers the data nets still within 5 ps
+of the slew limit, repairs hold under 5 ps, and routes only the nets that changed. The ECO stage swaps cells to other flavours of the same cell against the
 extracted routed database, faster for setup (with a margin of 5 ps in the engine and 25 ps at the top) and for the drivers of pins and ports over the slew limit and
 slower on the data paths of hold misses, and changes no wire; at the top it first balances the `dec_clk`
 trunk's lines the same way.
