@@ -44,8 +44,10 @@ if {[info procs eco_level_clocks] ne ""} {
 # Setup margin of the swaps. The top's margin covers what its own timing reads better than the
 # checks do on its output paths: sign-off read out_valid_reg to out_last 5.2 ps worse than this stage
 # (-0.013 ps against +5.2 ps), and flat timing through both netlists read it 15.5 ps worse than
-# sign-off, for a cause not yet found (run release 2).
-set eco_setup_margin [dict get {ldpc_engine 5 ldpc_cluster 25} $design]
+# sign-off, for a cause not yet found (run release 2). The engine's margin covers its input paths
+# through the first post-route stage's hold buffers: this stage read llr_data[11] to
+# llr_data_q[11]_reg at +4.1 ps and sign-off at -0.4 ps (run engine eco 6).
+set eco_setup_margin [dict get {ldpc_engine 10 ldpc_cluster 25} $design]
 repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -repair_tns 100
 
 # The resizer's swaps follow its equivalent cells, which join a hold buffer (HB4xp67) to a plain
