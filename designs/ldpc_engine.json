@@ -38,7 +38,8 @@
     ],
     "inc": [],
     "defines": [
-      "COUNT_SRAM_READS"
+      "COUNT_SRAM_READS",
+      "COUNT_STORE_ACCESS"
     ],
     "data": [
       "tests/cases"

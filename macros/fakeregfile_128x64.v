@@ -33,4 +33,21 @@ module fakeregfile_128x64 (
         store_clocks = store_clocks + 1;
 `endif
 
+`ifdef COUNT_STORE_ACCESS
+    // Reads and writes of all instances together, for the engine's sign-off testbench, which
+    // defines COUNT_STORE_ACCESS. No port shows them.
+    import engine_bench_pkg::store_reads;
+    import engine_bench_pkg::store_writes;
+
+    always @(posedge rclk) begin
+        if (ren_in)
+            store_reads = store_reads + 1;
+    end
+
+    always @(posedge wclk) begin
+        if (wen_in)
+            store_writes = store_writes + 1;
+    end
+`endif
+
 endmodule

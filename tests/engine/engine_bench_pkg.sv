@@ -7,4 +7,8 @@ package engine_bench_pkg;
     // clock edges of every fakeregfile_128x64 instance, the forward and backward stores
     int unsigned store_clocks = 0;
 
+    // reads and writes of every fakeregfile_128x64 instance, the forward and backward stores
+    int unsigned store_reads = 0;
+    int unsigned store_writes = 0;
+
 endpackage

@@ -1,4 +1,4 @@
-// Sign-off testbench of one engine at its own ports and its SRAM read count, one run per +test=NAME
+// Sign-off testbench of one engine at its own ports and at its macros' access counts, one run per +test=NAME
 `timescale 1ns/1ps
 
 module engine_signoff_tb;
@@ -17,6 +17,14 @@ module engine_signoff_tb;
     // each posterior word once. A framing-error result reads no bank.
     localparam int ITERATION_READS = 2 * 2 * 3 * SYMBOLS;
     localparam int UNLOAD_READS = SYMBOLS;
+
+    // In slots 0 to 16 of each row pair, the forward and the backward recursion each store the
+    // vectors of both rows as two 64-bit words, and slots 17 to 34 read them all back: eight
+    // register-file writes and eight reads a slot, for the 48 pairs of an iteration. The stores
+    // are used only in decodes; a framing-error result uses neither.
+    localparam int STORE_SLOTS = 17;
+    localparam int PAIRS = 3 * 16;
+    localparam int ITERATION_STORE_ACCESSES = 8 * STORE_SLOTS * PAIRS;
 
     // ------------------------------------------------------------------
     // Verdict
@@ -51,7 +59,7 @@ module engine_signoff_tb;
         end
         if (error_count == 0) begin
             $display("run %s: %0d results, %0d dropped by reset, %0d cycles", test_name, codewords_done, codewords_dropped, cycle);
-            $display("bank reads as expected for every result, %0d of them framing errors", framing_results);
+            $display("bank and register-file accesses as expected for every result, %0d of them framing errors", framing_results);
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL %s: %0d errors", test_name, error_count);
@@ -302,6 +310,12 @@ module engine_signoff_tb;
 
     // ports as sampled at the last rising edge and the one before
     logic        rst_n_before = 1'b1;
+    int unsigned store_reads_at_last = 0;
+    int unsigned store_writes_at_last = 0;
+    int unsigned store_reads_before = 0;
+    int unsigned store_writes_before = 0;
+    bit          store_watch = 1'b0;
+    int          store_grace = 0;
     bit          judging = 1'b0;
     bit          offered_before = 1'b0;
     logic [63:0] data_before;
@@ -326,6 +340,8 @@ module engine_signoff_tb;
             held = HELD_DECODE;
             last_symbol_cycle = cycle;
             reads_at_last = engine_bench_pkg::sram_reads;
+            store_reads_at_last = engine_bench_pkg::store_reads;
+            store_writes_at_last = engine_bench_pkg::store_writes;
             current_framing = current_symbols != SYMBOLS;
             if (current_framing) begin
                 current_status = 8'h40;
@@ -426,8 +442,8 @@ module engine_signoff_tb;
         end
     endfunction
 
-    // Reads of the SRAM macros from the last symbol to the last beat, as their model counts them.
-    // No port shows these.
+    // Reads of the SRAM macros, and reads and writes of the register files, from the last symbol to
+    // the last beat, as their models count them. No port shows these.
     function automatic void check_bank_reads();
         int unsigned reads;
         int unsigned expected;
@@ -437,7 +453,36 @@ module engine_signoff_tb;
             fail($sformatf("codeword %0d: %0d bank reads for status %02h, expected %0d", current.index, reads,
                            current_status, expected));
         end
+        reads = engine_bench_pkg::store_reads - store_reads_at_last;
+        expected = current_framing ? 0 : ITERATION_STORE_ACCESSES * int'(current_status[5:0]);
+        if (reads != expected || engine_bench_pkg::store_writes - store_writes_at_last != expected) begin
+            fail($sformatf("codeword %0d: %0d register-file reads and %0d writes for status %02h, expected %0d each",
+                           current.index, reads, engine_bench_pkg::store_writes - store_writes_at_last, current_status,
+                           expected));
+        end
         framing_results += int'(current_framing);
+    endfunction
+
+    // The register files are read and written only in a decode. A reset that ends a decode lets
+    // the accesses already issued reach the macros in the two cycles after it. Watching starts one
+    // cycle after the first reset has acted, since the stores' input registers start unknown.
+    function automatic void check_store_quiet(bit decode_dropped);
+        if (decode_dropped) begin
+            store_grace = 2;
+        end
+        if (store_watch && held != HELD_DECODE && store_grace == 0
+                && (engine_bench_pkg::store_reads != store_reads_before
+                    || engine_bench_pkg::store_writes != store_writes_before)) begin
+            fail($sformatf("%0d register-file reads and %0d writes outside a decode",
+                           engine_bench_pkg::store_reads - store_reads_before,
+                           engine_bench_pkg::store_writes - store_writes_before));
+        end
+        if (store_grace > 0) begin
+            store_grace--;
+        end
+        store_reads_before = engine_bench_pkg::store_reads;
+        store_writes_before = engine_bench_pkg::store_writes;
+        store_watch = judging;
     endfunction
 
     // A beat taken at the next rising edge
@@ -484,6 +529,7 @@ module engine_signoff_tb;
         bit   reset_acted;
         bit   taken;
         bit   in_reset_window;
+        bit   decode_before;
         logic rst_n_sampled;
 
         // the rising edge just passed
@@ -506,7 +552,9 @@ module engine_signoff_tb;
         end else if (taken && judging && held != HELD_DECODE && held != HELD_UNLOAD) begin
             fail("the bench offered a symbol that the engine may take");
         end
+        decode_before = held == HELD_DECODE;
         check_outputs(reset_acted);
+        check_store_quiet(reset_acted && decode_before);
         rst_n_before = rst_n_sampled;
 
         // reset

@@ -155,13 +155,14 @@ Weaknesses found on the way, not judged by sign-off:
 - the cluster bench's twelve runs take 48 s of simulator time by sign-off's measure (run *closure 3*), against
   the 40 s above which it notes that gate-level simulation and the mutant check slow down, most of it in
   `fab_reset`, `cap`, `settings` and the workload's streams;
-- the benches' bank-read and store-clock checks rest on the project's own macro models and the bench defines
-  (`COUNT_SRAM_READS`, `COUNT_STORE_CLOCKS`). The cluster bench counts reads of all engines together between
+- the benches' bank-read, store-access and store-clock checks rest on the project's own macro models and the
+  bench defines (`COUNT_SRAM_READS`, `COUNT_STORE_ACCESS`, `COUNT_STORE_CLOCKS`). The cluster bench counts reads of all engines together between
   points where every engine is idle, skips results cut by a reset or left just before one (11 framing-error
   results in `dec_reset_unload`), and catches the unload request held high (`row_ctrl.sv:468`) in one run
   only, `backpressure`. Its store-clock check judges clock gating, a power property, and only in the idle
   windows after each wait. The engine bench reads each result's count at its last beat, so reads in the
-  unload's last two cycles are not seen;
+  unload's last two cycles are not seen. It allows register-file accesses in the two cycles after a reset
+  that ends a decode, and does not watch them before the first reset has acted;
 - the engine's global route does not converge by itself: its repair rounds left 40 pins over the slew limit
   for the post-route repair stage, which routes every net of the engine again (38 minutes in run *closure 1*);
 - the project's flat timing and sign-off reference the top's `dec_clk` port budgets to different registers:
