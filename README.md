@@ -256,7 +256,7 @@ a net that ends on a port, every 50 um on others) and the paths under 5 ps of ho
 layout, and routes every net again on its guides (release 1.0 ran it in the engine only, with a 5 ps margin).
 A second stage (`flow/eco_slew_fix.tcl`) reads that route's extraction, buffers the data nets still within 5 ps
 of the slew limit, repairs hold under 5 ps, and routes only the nets that changed. The ECO stage swaps cells to other flavours of the same cell against the
-extracted routed database, faster for setup (with a margin of 5 ps in the engine and 25 ps at the top) and for the drivers of pins and ports over the slew limit and
+extracted routed database, faster for setup (with a margin of 10 ps in the engine and 25 ps at the top) and for the drivers of pins and ports over the slew limit and
 slower on the data paths of hold misses, and changes no wire; at the top it first balances the `dec_clk`
 trunk's lines the same way.
 The final netlist comes from it. `make signoff` rebuilds both levels to GDS at a pinned eight threads, runs
