@@ -21,15 +21,15 @@ ldpc_engine,bench_decodes_per_us,0.033
 ldpc_engine,bench_iteration_cycles,13863
 ldpc_engine,bench_stall_cycles,375
 ldpc_engine,bench_unload_cycles,249
-ldpc_engine,cell_area_um2,10294.5
+ldpc_engine,cell_area_um2,10296.9
 ldpc_engine,core_area_um2,34774.8
 ldpc_engine,die_area_um2,35187.4
 ldpc_engine,excepted_endpoints,0
 ldpc_engine,exceptions,2
-ldpc_engine,hold_slack_ns,0.006209
+ldpc_engine,hold_slack_ns,0.00589
 ldpc_engine,period_ns,1
-ldpc_engine,power_mw,115.586
-ldpc_engine,setup_slack_ns,0.001343
+ldpc_engine,power_mw,115.601
+ldpc_engine,setup_slack_ns,0.004126
 ldpc_engine,synth_cells,58328
 ldpc_engine,timed_endpoints,43378
-ldpc_engine,wire_length_um,589858
+ldpc_engine,wire_length_um,590056
