@@ -34,7 +34,8 @@ endif
 
 OPENROAD = openroad -exit -no_splash -threads $(FLOW_THREADS)
 CONSTRAINTS = constraints/grade.tcl constraints/$(DESIGN).sdc
-SESSION = flow/kit.tcl flow/open.tcl flow/levels.tcl
+# Every session of the top reads the engine's views, so each stage's stamp sums them.
+SESSION = flow/kit.tcl flow/open.tcl flow/levels.tcl $(ENGINE_VIEWS)
 
 .PHONY: synth floorplan pdn scan global place report cts global_route route eco eco_slew eco_slew_fix final gds route_report check abstract ci ci-function ci-layout ci-flow clean
 
