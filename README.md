@@ -12,19 +12,27 @@ OPEN, with its mutant draw (25 of 30) and 3 data slew pins at FF open; the top f
 missed setup by 0.013 ps at aged SS, with 8 data slew pins and the levels check open. The run took 6 hours 48
 minutes.
 
-**The current RTL is laid out at both levels, and neither level is signed off.** Commit 578f1da changed the
-RTL: the unload reads the five posterior banks side by side, so a result leaves an engine in 249 cycles instead
-of 1,137 and the streams meet the specification's rates (1,911.2 and 3,642.1 cycles per codeword against about
-1,900 and 3,600), and the top units hold `dec_rst_n` one edge longer, so a one-cycle reset no longer strands a
-result. Run *closure 2*, a `make signoff` from an empty build folder at that commit, built the engine, and run
-*closure 3* resumed its build folder and built the top. The engine signs off OPEN: 26 checks passed, with one
-port over the data slew limit (`scan_out[4]`, 97.0 ps at SS against 90 ps) and its mutant draw (25 of 30;
-control 19 of 20) open. The top's sign-off passed 28 checks and failed only levels, which reads the engine's report in its own folder, and that folder still held run *closure 2*'s engine sign-off, which said FAIL before the slew pin had its pending row (the rerun that says OPEN was written to a folder of its own). The scan shift check passed on the final netlists of both levels, and the
-integration notes' chain table comes from them. The flow at HEAD differs from the one that built these layouts
-after the detailed route: the post-route repair stage places a repeater every 20 um on nets that end on a port
-(run *engine eco 5*), and a second stage repairs what its full route leaves near the slew and hold limits and
-routes only those nets again (run *engine eco 6*). The next `make signoff` rebuilds the engine from the first of
-these stages and the top from its floorplan.
+**In run *closure 4* the engine of the current RTL signs off (SIGNOFF PASS); the top's sign-off of that run was
+still in its DRC check at this commit, with every check that had ended passed.** Commit 578f1da changed the RTL: the unload reads the five posterior banks side by side, so a
+result leaves an engine in 249 cycles instead of 1,137 and the streams meet the specification's rates (1,911.2
+and 3,642.1 cycles per codeword against about 1,900 and 3,600), and the top units hold `dec_rst_n` one edge
+longer, so a one-cycle reset no longer strands a result. Run *closure 2*, a `make signoff` from an empty build
+folder at that commit, built both levels to their detailed routes, and run *closure 3* built the top on to GDS.
+Run *closure 4* is one `make signoff` in that build folder, in a worktree at commit b9a7a56 that moved to
+06b32ae (bench, pending rows and README only) before the engine's sign-off began. It redid the engine from its
+post-route repair stage, which now places a repeater every 20 um on nets that end on a port, through the second
+post-route stage and the ECO stage, and the top from its post-route repair stage. The engine passed 28 checks:
+setup +4.1 ps, hold +5.9 ps, no data slew pin over the limit, and its mutant draw at 27 of 30, since the engine
+bench now counts the register files' reads and writes. The top's
+sign-off, at twelve cores, had passed 26 checks by then, among them slack (setup +4.9 ps on `scan_out[80]` at
+func SS, hold +16.0 ps at FF), electrical, clocks, IR, LVS, routing and mutants; DRC, levels and goals had not
+ended. The table below and the project's checks still come from runs *closure 2* and *closure 3*.
+
+The top's placement, clock tree and routes in run *closure 4* are those of run *closure 2*, made on that run's
+engine views: the stamps of the top's stages after the floorplan summed the floorplan's database, which the new
+views left unchanged, and not the views. Commit c64ba6b makes every stage of the top sum them, so a `make
+signoff` from an empty folder at HEAD builds the top from its floorplan on the new views; that build has not
+run.
 
 **Run *closure 1*, commit f1d231d, built both levels of the RTL before commit 578f1da** (one `make signoff` from
 an empty build folder). The engine signed off OPEN with only its mutant draw open, and the top OPEN with only
@@ -143,6 +151,14 @@ Open, and listed in signoff/pending where the sign-off command judges it:
 
 Weaknesses found on the way, not judged by sign-off:
 
+- the engine's mutant check leaves three survivors in its main draw and one in control (27 of 30 and 19 of 20
+  in the check run alone at commit efcd11c), and reasoning from the RTL, not a proof, finds none of them
+  visible at an engine port or in the macros' access counts: the fourth symbol of a message turned from 0 to 8
+  (`gf_perm.sv:43`), which the message expansion never reads; the datapath clock gate held open by its test
+  enable (`clk_gate.sv:10`, pin SE of `u_datapath_gate`), since `decode_active` falls only after the drain has
+  emptied the datapath; the backward identity one cycle early in slot 35 (`cn_unit.sv:138`), where nothing lands in
+  `backward_a` before backward phase 7 reads it; and in control the merge clock open from slot 0
+  (`cn_unit.sv:385`), since the merge arrays are plain pipelines read only in merge cycles;
 - the top's mutant check (30 of 30, 19 of 20 in run *closure 3*) leaves `third_valid && third_side.feed`
   stuck at 1 in `vn_unit`'s push as the one survivor; the check's equivalence proof was stopped in both top
   runs of run *release 2*, in run *closure 1* and in run *closure 3* (yosys ended by a kill signal), and reasoning from the RTL, not a proof, holds
