@@ -116,23 +116,10 @@ the ECO stage swaps only flavours of the same cell.
 
 Open, and listed in signoff/pending where the sign-off command judges it:
 
-- the top's levels check: it failed in run *closure 3* on the engine's report of run *closure 2* (FAIL), and it
-  waits on the engine's PASS in any case; every other check of the top passed;
-- the engine's data slew: `scan_out[4]` at 97.0 ps at SS against 90 ps (run *closure 2*), on the long net
-  from the end of chain 4 in the compute cross to the north edge, which the post-route repair stage buffered
-  before its full route and did not look at again. The stage now places a repeater every 20 um on port nets,
-  which took the pin to 32.2 ps in run *engine eco 5*, but that run's full route moved a 32-sink net that the
-  repair had left alone from 67.5 to 93.3 ps at SS. A second stage after it repaired those pins and routed
-  only their nets again, and sign-off's electrical and routing checks then passed on that trial engine, whose
-  setup missed by 0.4 ps on an input path that neither stage touched (run *engine eco 6*); no `make signoff`
-  has built the engine with these stages yet;
-- the engine's mutant draw: 25 of 30 against 85% (runs *release 2*, *closure 1* and *closure 3*); reasoning
-  from the RTL and a side-by-side comparison over 74 seeded runs, not a proof, find none of the five survivors
-  visible at an engine port. Control caught 19 of 20 in run *closure 3*, since the engine bench now counts each
-  result's bank reads;
-- the engine's clock tree and area in run *closure 2*, after the unload's 730 new registers: share 313.6 ps
-  and skew 112.1 ps at aged SS against 250 ps and 100 ps, 13.68% of its clock wire below M5 against 5%, and
-  utilization 51.85% against the plan's 45 to 47% at the outline that the specification's die area goal fixes
+- the top's sign-off of run *closure 4*: at this commit its DRC, levels and goals checks had not ended;
+- the engine's clock tree and area in run *closure 4*, after the unload's 730 new registers: share 319.5 ps
+  and skew 119.3 ps at aged SS against 250 ps and 100 ps, 13.55% of its clock wire below M5 against 5%, and
+  utilization 51.86% against the plan's 45 to 47% at the outline that the specification's die area goal fixes
   (run *closure 1*: 296.2 ps, skew 97.0 ps, 9.42% and 48.85%);
 - the top's clock: the trunk reaches the engine pins at 229.5 to 233.2 ps flat against its 200 ps share, and
   skew through both levels is 151.4 ps at aged SS, 108.3 ps at TT and 105.4 ps at FF against 100 ps, with
