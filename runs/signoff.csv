@@ -4,19 +4,19 @@ ldpc_cluster,bench_cycles_per_codeword_2_iterations,3642.1
 ldpc_cluster,bench_decodes_per_us,0.3302
 ldpc_cluster,bench_iteration_cycles,13892
 ldpc_cluster,bench_stall_cycles,720
-ldpc_cluster,cell_area_um2,2965.05
+ldpc_cluster,cell_area_um2,2968.34
 ldpc_cluster,core_area_um2,421902
 ldpc_cluster,die_area_um2,423345
 ldpc_cluster,excepted_endpoints,292
 ldpc_cluster,exceptions,14
-ldpc_cluster,hold_slack_ns,0.015172
+ldpc_cluster,hold_slack_ns,0.016027
 ldpc_cluster,max_delays_ns,1
 ldpc_cluster,period_ns,1
-ldpc_cluster,power_mw,933.591
-ldpc_cluster,setup_slack_ns,0.028759
+ldpc_cluster,power_mw,933.708
+ldpc_cluster,setup_slack_ns,0.00491
 ldpc_cluster,synth_cells,10108
 ldpc_cluster,timed_endpoints,13088
-ldpc_cluster,wire_length_um,347322
+ldpc_cluster,wire_length_um,347256
 ldpc_engine,bench_decodes_per_us,0.033
 ldpc_engine,bench_iteration_cycles,13863
 ldpc_engine,bench_stall_cycles,375
