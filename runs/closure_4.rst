@@ -22,8 +22,9 @@ engine, post-route repair to views          about 2 hours   full route 60 minute
 engine sign-off (``-j 6``)                  46 minutes      SIGNOFF PASS: 28 passed, 6 not applicable
 top, floorplan, post-route repair to bumps  72 minutes      floorplan unchanged; full route in the repair stage, no
                                                             router violation; the second stage found nothing to do
-top sign-off (``-j 12``)                    running         26 passed when this record was written; DRC, levels and
-                                                            goals not ended
+top sign-off (``-j 12``)                    162 minutes     SIGNOFF PASS: 29 passed, 4 not applicable; DRC alone
+                                                            ended at 162 minutes
+``make checks``                             37 minutes      fails on the rows that signoff/pending lists
 =========================================== =============== ===========================================================
 
 The engine
@@ -89,10 +90,11 @@ every net again with no violation, and read no pin over the limit, setup -61.9 p
 The second stage found no net within 5 ps of the limit and hold above 5 ps, and changed nothing. The ECO stage
 balanced the trunk, made 56 flavour swaps and read setup -0.2 ps with 80 ps of uncertainty at the engine clock
 pins; the route report reads setup -0.4 ps on ``scan_out[80]``, from ``u_collect.u_port_buffer.skid_valid_reg``
-through 23 buffers, four of them the repair stage's repeaters near the port (+25.9 ps on the same port in run
-*closure 3*).
+through 23 buffers (+25.9 ps on the same port in run *closure 3*, before the repeaters every 20 um on port nets;
+the two paths were not compared buffer by buffer).
 
-Sign-off read that path at +4.9 ps, hold +16.0 ps at FF, and no data slew pin over the limit::
+Sign-off read that path at +4.9 ps, hold +16.0 ps at FF, and no data slew pin over the limit, and the top
+signed off for the first time::
 
     PASS  electrical   13 of 13 items passed, 2739 s
     PASS  slack        30 of 30 items passed, 2740 s
@@ -100,6 +102,42 @@ Sign-off read that path at +4.9 ps, hold +16.0 ps at FF, and no data slew pin ov
     PASS  clocks       16 of 16 items passed, 4468 s
     PASS  ir           2 of 2 items passed, 6194 s
     PASS  routing      6 of 6 items passed, 7629 s
+    PASS  drc          3 of 3 items passed, 9733 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS ldpc_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Clock slew 22.8 ps at TT and port skew 14.6 ps on ``dec_clk`` at SS; IR drop 1.14% (VDD, at ``u_engine1``) and
+1.39% (VSS, at ``u_engine4``) against 1.5%; 933.7 mW at TT; coverage 99.00% of lines and 99.06% of branches; the
+mutant draw 30 of 30 and 19 of 20 in control, the survivor again the known ``third_valid && third_side.feed``
+of ``vn_unit``; the cluster bench's runs took 45 s. The streams measure 1,911.2 and 3,642.1 cycles per codeword.
+The levels check read the engine's PASS from its default folder. runs/signoff.csv took the top's figures.
+
+The project's checks
+--------------------
+
+``make checks`` ran after the top's sign-off, in the worktree at f3a76a5, with ``FLAT_JOBS=3``.
+
+================================== ============================================= =============================
+figure                             run *closure 4*                               run *closure 3*
+================================== ============================================= =============================
+engine layout check                116 of 117, utilization 51.86%                116 of 117, 51.85%
+top layout check                   66 of 66, SLVT 7.1%                           66 of 66, SLVT 7.1%
+clock wire below M5, engine        13.55% (735.1 of 5,424.7 um)                  13.68%
+clock wire below M6, top           9.65% (688.9 of 7,137.2 um)                   9.66%
+scan shift, engine                 pass: chain 0 965 (inverted), 1 to 9 966      the same
+scan shift, top                    pass: 80 and 81 802, 82 803 (inverted),        the same
+                                   83 264
+engine flat, setup and hold        +4.1 ps, +5.9 ps; skew 119.3 ps at SS         +1.6 ps, +6.2 ps; 112.1 ps
+top flat, setup and hold           -7.5 ps (``scan_out[80]``), +5.9 ps (FF)       +3.8 ps, +6.2 ps
+insertion, skew through both       549.7 ps, 158.2 ps (117.6 TT, 114.8 FF)       544.1 ps, 151.4 ps
+trunk, engine share                229.5 to 232.9 ps, 316.7 to 317.0 ps          229.5 to 233.2 ps, 310.9 to 311.2 ps
+IR at the engines (estimate)       at most 1.50% (VSS, ``u_engine4``), pass       at most 1.50%
+================================== ============================================= =============================
+
+Flat timing through both netlists reads the ``scan_out[80]`` path 12.4 ps worse than sign-off, which times the
+engines by their Liberty views and references the top's port budgets to another register; the miss stands in
+signoff/pending with the clock rows. The integration notes' Scan table was written again from these chains
+(``make scan-table SCAN_RUN="closure 4"``); the lengths and polarities are unchanged.
 
 .. image:: closure_4_top.png
 

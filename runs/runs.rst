@@ -73,5 +73,5 @@ closure 2, engine only     engine     signoff  +3.8    0        +5.1       0    
 engine eco 5, port nets    engine     eco      +4.1    0        -0.4       0     n/a                    engine_eco_5.rst
 engine eco 6, second pass  engine     eco      -0.4    -0.4     +5.9       0     n/a                    engine_eco_6.rst
 closure 3, top             cluster    signoff  +28.8   0        +15.2      0     2,965 um2 (top)        closure_3.rst
-closure 4, both            both       signoff  +4.1    0        +5.9       0     10,297 um2 (engine)    closure_4.rst
+closure 4, both            both       signoff  +4.9    0        +16.0      0     2,968 um2 (top)        closure_4.rst
 ========================== ========== ======== ======= ======== ========== ===== ====================== ==========================================

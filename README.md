@@ -6,14 +6,14 @@ of the 16 values of every symbol. Eight identical engines decode by block-layere
 partition with twelve SRAM macros, and a top level hands codewords to free engines, collects tagged results
 and holds the AHB-Lite registers.
 
-**Release 1.0 is commit 1392f7c. The design is not signed off.** One `make signoff RELEASE=1` rebuilt both
+**Release 1.0 is commit 1392f7c, which is not signed off.** One `make signoff RELEASE=1` rebuilt both
 levels from an empty build folder at that commit and ran every check (run *release 2*). The engine signed off
 OPEN, with its mutant draw (25 of 30) and 3 data slew pins at FF open; the top failed, on one output path that
 missed setup by 0.013 ps at aged SS, with 8 data slew pins and the levels check open. The run took 6 hours 48
 minutes.
 
-**In run *closure 4* the engine of the current RTL signs off (SIGNOFF PASS); the top's sign-off of that run was
-still in its DRC check at this commit, with every check that had ended passed.** Commit 578f1da changed the RTL: the unload reads the five posterior banks side by side, so a
+**Both levels of the current RTL sign off in run *closure 4*: SIGNOFF PASS for the engine (28 checks passed) and
+for the top (29 passed).** No release or hand-off has been built from that run. Commit 578f1da changed the RTL: the unload reads the five posterior banks side by side, so a
 result leaves an engine in 249 cycles instead of 1,137 and the streams meet the specification's rates (1,911.2
 and 3,642.1 cycles per codeword against about 1,900 and 3,600), and the top units hold `dec_rst_n` one edge
 longer, so a one-cycle reset no longer strands a result. Run *closure 2*, a `make signoff` from an empty build
@@ -23,10 +23,11 @@ Run *closure 4* is one `make signoff` in that build folder, in a worktree at com
 post-route repair stage, which now places a repeater every 20 um on nets that end on a port, through the second
 post-route stage and the ECO stage, and the top from its post-route repair stage. The engine passed 28 checks:
 setup +4.1 ps, hold +5.9 ps, no data slew pin over the limit, and its mutant draw at 27 of 30, since the engine
-bench now counts the register files' reads and writes. The top's
-sign-off, at twelve cores, had passed 26 checks by then, among them slack (setup +4.9 ps on `scan_out[80]` at
-func SS, hold +16.0 ps at FF), electrical, clocks, IR, LVS, routing and mutants; DRC, levels and goals had not
-ended. The table below and the project's checks still come from runs *closure 2* and *closure 3*.
+bench now counts the register files' reads and writes. The top,
+signed off at twelve cores in 2 hours 42 minutes, has setup +4.9 ps (`scan_out[80]` at func SS) and hold
++16.0 ps, no data slew pin over the limit, clocks 16 of 16, IR drop 1.14% and 1.39% against 1.5%, DRC, LVS and
+routing clean, and its levels check passed on the engine's PASS. The project's own flat timing through both
+netlists reads that `scan_out[80]` path 7.5 ps short, and its clock items stay open (listed below).
 
 The top's placement, clock tree and routes in run *closure 4* are those of run *closure 2*, made on that run's
 engine views: the stamps of the top's stages after the floorplan summed the floorplan's database, which the new
@@ -40,57 +41,56 @@ the levels check open. Flat timing through both netlists met setup (+5.4 ps) and
 through both levels (137.3 ps at aged SS against 100 ps), the trunk and engine shares of insertion, the clock
 wire below its layers and the engine's utilization stayed open.
 
-![Top routed](runs/closure_3_top.png)
+![Top routed](runs/closure_4_top.png)
 
-The routed top of run *closure 3*: the south row of five engines, the north row of three mirrored engines
+The routed top of run *closure 4*: the south row of five engines, the north row of three mirrored engines
 west of the notch, and the spine between them with the dispatch, collection and register logic.
 
-![Engine routed](runs/closure_2_engine.png)
+![Engine routed](runs/closure_4_engine.png)
 
-The routed engine of runs *closure 2* and *closure 3*: five posterior banks in the north row, five message banks
+The routed engine of run *closure 4*: five posterior banks in the north row, five message banks
 in the south row, the register files in the central column, and the compute cross between them.
 
 ## Targets and results
 
 Figures are at aged SS (0.63 V, 100 C, 4% aging on top of 5% OCV) and rest on the SRAM macros' typical-only
-views, so every timing figure is an estimate. The third column comes from runs *closure 2* and *closure 3* (the RTL and
-flow of commit 578f1da: the engine built in run *closure 2*, the top in run *closure 3*; the engine's sign-off
-and the top's read the benches and pending rows of commits 699e764 and 42bcc46, and the project's checks ran at
-42bcc46), the fourth from run *closure 1* (commit f1d231d), the fifth from the release run, run *release 2*
-(commit 1392f7c).
+views, so every timing figure is an estimate. The third column comes from run *closure 4* (the RTL of commit
+578f1da; the flow, benches and pending rows of commit 06b32ae, with the top's stages to its detailed route kept
+from run *closure 2*; the project's checks ran at f3a76a5), the fourth from runs *closure 2* and *closure 3*
+(the same RTL, the flow of commit 578f1da), the fifth from the release run, run *release 2* (commit 1392f7c).
 
-| target | limit | runs *closure 2* and *closure 3* | run *closure 1* | run *release 2* |
+| target | limit | run *closure 4* | runs *closure 2* and *closure 3* | run *release 2* |
 |---|---|---|---|---|
-| engine setup, `dec_clk` 1.0 GHz, routed | WNS >= 0 | +1.3 ps (sign-off) | +5.4 ps | +6.1 ps |
-| engine hold, routed | WNS >= 0 | +6.2 ps (sign-off) | +7.1 ps (FF) | +8.2 ps (FF) |
-| engine clock insertion and skew, flat | 600 ps and 100 ps | 319.3 ps and 112.1 ps (79.1 ps TT, 67.9 ps FF) | 301.8 ps and 97.0 ps (skew with CRPR; 72.5 ps TT, 62.6 ps FF) | 301.4 ps and 94.7 ps |
-| engine share of insertion | 250 ps | 313.6 ps | 296.2 ps | 295.7 ps |
-| engine clock slew at TT | 60 ps | clocks check passes (10 of 10) | 51.7 ps | 52.9 ps |
-| engine data slew | 90 ps | 1 pin over at SS: `scan_out[4]` 97.0 ps | none over; worst 83.2 ps (SS) | 3 pins over at FF, worst 91.1 ps |
-| top setup, routed | WNS >= 0 | +28.8 ps (sign-off) | +27.0 ps (func SS, `u_dispatch` to `scan_out[82]`) | -0.013 ps, one output (`out_last`) |
-| top hold, routed | WNS >= 0 | +15.2 ps (sign-off) | +23.4 ps (FF) | +18.0 ps (FF) |
-| top data slew | 90 ps | none over (electrical check passes) | none over; worst `scan_out[24]` 86.3 ps (SS) | 8 pins over at SS, worst 174.1 ps |
-| top clock slew at TT and port skew | 60 ps and 50 ps | clocks check passes (16 of 16) | 41.0 ps and 22.1 ps | 20.5 ps and 14.0 ps |
-| top flat timing, both netlists | WNS >= 0 | setup +3.8 ps (in `u_engine0`, func SS), hold +6.2 ps (FF) | setup +5.4 ps (in `u_engine2`, func SS), hold +7.1 ps (FF) | setup -15.5 ps (`out_last`), hold +8.2 ps |
-| top trunk at the engine pins, aged SS, flat | 200 ps, skew share 16 ps | 229.5 to 233.2 ps, skew share 27.3 ps | 222.9 to 226.3 ps, skew share 25.5 ps | 228.8 to 232.2 ps, 26.5 ps |
-| clock insertion and skew through both levels, flat | 600 ps and 100 ps | 544.1 ps and 151.4 ps (CRPR; 108.3 ps TT, 105.4 ps FF) | 519.9 ps and 137.3 ps (CRPR; 101.2 ps TT, 101.7 ps FF) | 525.6 ps and 138.8 ps |
-| stream rate, eight engines (workload run) | about 1,900 and 3,600 cycles per codeword at one and two iterations | 1,911.2 and 3,642.1 | 2,022.1 and 3,753.0 (that RTL in the bench) | not measured |
-| iteration cycles (workload run) | at most 15,000 | 13,869 (cluster bench), 13,857 (engine bench) | 13,869 (cluster bench), 13,862 (engine bench) | 13,869 and 13,862 |
-| engine utilization | 45 to 47% | 51.85% | 48.85% at the outline of RTL freeze | 48.65% |
-| SLVT share of placed cells | at most 32% | 11.6% engine, 7.1% top | 12.8% engine, 6.6% top | 12.5% and 6.6% |
-| engine cells | plan: 27,000 placed | 58,340 at synthesis, 78,255 placed | 54,309 at synthesis, 73,713 placed | 54,309 and 73,368 |
-| clock wire below its layers | at most 5% | 13.68% engine, 9.66% top | 9.42% engine, 6.73% top | 9.44% and 10.43% |
-| static IR drop | 2% per rail: 0.5% engine, 1.5% top | engine IR check passes; top 1.14% (VDD) and 1.39% (VSS); both at the engines at most 1.50% (estimate) | 0.36% engine; top 1.12% (VDD) and 1.36% (VSS); both at the engines at most 1.43% (estimate) | 0.36%; 1.12% and 1.36%; 1.42% |
-| power, workload at TT | none | 115.6 mW an engine, 933.6 mW the cluster | 113.4 mW an engine, 916.4 mW the cluster | 113.4 mW and 915.8 mW |
-| line and branch coverage | at least 90% | engine coverage check passes; top 99.00% and 99.06% | engine 98.50% and 98.59%; top 98.97% and 99.04% | engine 98.50% and 98.59%; top 98.97% and 99.04% |
-| mutants caught | 85% of 30, 70% of 20 in control | engine 83.3% and 95%; top 100% and 95% | engine 83.3% and 90%; top 100% and 95% | engine 83.3% and 90%; top 100% and 95% |
-| engine outline | goal on die_area_um2, at most 35,400 um2 | the same | 152.6 x 230.6 um, 35,187 um2 | the same |
-| top die | goal on die_area_um2, bounding box at most 425,500 um2 | goals check passes (423,350 um2 reported) | 345,514 um2 (bounding box 423,345 um2) | the same |
+| engine setup, `dec_clk` 1.0 GHz, routed | WNS >= 0 | +4.1 ps (sign-off, func SS) | +1.3 ps (sign-off) | +6.1 ps |
+| engine hold, routed | WNS >= 0 | +5.9 ps (sign-off, FF) | +6.2 ps (sign-off) | +8.2 ps (FF) |
+| engine clock insertion and skew, flat | 600 ps and 100 ps | 325.2 ps and 119.3 ps (88.8 ps TT, 78.0 ps FF) | 319.3 ps and 112.1 ps (79.1 ps TT, 67.9 ps FF) | 301.4 ps and 94.7 ps |
+| engine share of insertion | 250 ps | 319.5 ps | 313.6 ps | 295.7 ps |
+| engine clock slew at TT | 60 ps | 52.5 ps (clocks 10 of 10) | clocks check passes (10 of 10) | 52.9 ps |
+| engine data slew | 90 ps | none over (electrical check passes) | 1 pin over at SS: `scan_out[4]` 97.0 ps | 3 pins over at FF, worst 91.1 ps |
+| top setup, routed | WNS >= 0 | +4.9 ps (sign-off, func SS, `skid_valid_reg` to `scan_out[80]`) | +28.8 ps (sign-off) | -0.013 ps, one output (`out_last`) |
+| top hold, routed | WNS >= 0 | +16.0 ps (sign-off, FF) | +15.2 ps (sign-off) | +18.0 ps (FF) |
+| top data slew | 90 ps | none over (electrical check passes) | none over (electrical check passes) | 8 pins over at SS, worst 174.1 ps |
+| top clock slew at TT and port skew | 60 ps and 50 ps | 22.8 ps and 14.6 ps (clocks 16 of 16) | clocks check passes (16 of 16) | 20.5 ps and 14.0 ps |
+| top flat timing, both netlists | WNS >= 0 | setup -7.5 ps (`skid_valid_reg` to `scan_out[80]`, func SS), hold +5.9 ps (FF) | setup +3.8 ps (in `u_engine0`, func SS), hold +6.2 ps (FF) | setup -15.5 ps (`out_last`), hold +8.2 ps |
+| top trunk at the engine pins, aged SS, flat | 200 ps, skew share 16 ps | 229.5 to 232.9 ps, skew share 27.0 ps | 229.5 to 233.2 ps, skew share 27.3 ps | 228.8 to 232.2 ps, 26.5 ps |
+| clock insertion and skew through both levels, flat | 600 ps and 100 ps | 549.7 ps and 158.2 ps (CRPR; 117.6 ps TT, 114.8 ps FF) | 544.1 ps and 151.4 ps (CRPR; 108.3 ps TT, 105.4 ps FF) | 525.6 ps and 138.8 ps |
+| stream rate, eight engines (workload run) | about 1,900 and 3,600 cycles per codeword at one and two iterations | 1,911.2 and 3,642.1 | 1,911.2 and 3,642.1 | not measured |
+| iteration cycles (workload run) | at most 15,000 | 13,892 (cluster bench), 13,863 (engine bench) | 13,869 (cluster bench), 13,857 (engine bench) | 13,869 and 13,862 |
+| engine utilization | 45 to 47% | 51.86% | 51.85% | 48.65% |
+| SLVT share of placed cells | at most 32% | 11.7% engine, 7.1% top | 11.6% engine, 7.1% top | 12.5% and 6.6% |
+| engine cells | plan: 27,000 placed | 58,328 at synthesis, 78,279 placed | 58,340 at synthesis, 78,255 placed | 54,309 and 73,368 |
+| clock wire below its layers | at most 5% | 13.55% engine, 9.65% top | 13.68% engine, 9.66% top | 9.44% and 10.43% |
+| static IR drop | 2% per rail: 0.5% engine, 1.5% top | engine 0.41%; top 1.14% (VDD) and 1.39% (VSS); both at the engines at most 1.50% (estimate) | engine IR check passes; top 1.14% (VDD) and 1.39% (VSS); both at the engines at most 1.50% (estimate) | 0.36%; 1.12% and 1.36%; 1.42% |
+| power, workload at TT | none | 115.6 mW an engine, 933.7 mW the cluster | 115.6 mW an engine, 933.6 mW the cluster | 113.4 mW and 915.8 mW |
+| line and branch coverage | at least 90% | engine 98.55% and 98.63%; top 99.00% and 99.06% | engine coverage check passes; top 99.00% and 99.06% | engine 98.50% and 98.59%; top 98.97% and 99.04% |
+| mutants caught | 85% of 30, 70% of 20 in control | engine 90% and 95%; top 100% and 95% | engine 83.3% and 95%; top 100% and 95% | engine 83.3% and 90%; top 100% and 95% |
+| engine outline | goal on die_area_um2, at most 35,400 um2 | 152.6 x 230.6 um, 35,187 um2 | the same | the same |
+| top die | goal on die_area_um2, bounding box at most 425,500 um2 | goals check passes (423,345 um2 reported) | goals check passes (423,350 um2 reported) | the same |
 | DRC, LVS, routing | no marker outside the stock rules, clean | pass at both levels | pass at both levels | pass at both levels |
-| sign-off, both levels | SIGNOFF PASS | engine OPEN (slew, mutants); top FAIL (levels only) | engine OPEN (mutants); top OPEN (levels) | engine OPEN, top FAIL (slack); release runs FAIL |
+| sign-off, both levels | SIGNOFF PASS | engine PASS; top PASS | engine OPEN (slew, mutants); top FAIL (levels only) | engine OPEN, top FAIL (slack); release runs FAIL |
 
-The engine's scan chains hold 965 or 966 flip-flops and the top's 802, 802, 803 and 264 in runs *closure 2* and
-*closure 3* (the scan shift check on the final netlists); in the earlier runs the engine's held 892 or 893 and
+The engine's scan chains hold 965 or 966 flip-flops and the top's 802, 802, 803 and 264 in runs *closure 2*,
+*closure 3* and *closure 4* (the scan shift check on the final netlists); in the earlier runs the engine's held 892 or 893 and
 the top's the same (the scan stage's logs). The runs are recorded in
 [runs/runs.rst](runs/runs.rst). The design is twice the planned size (the design specification's Size section
 gives the counts and their causes).
@@ -103,31 +103,31 @@ on the RTL, the workload among them measuring the stream rates against the speci
 four-state reset check (every register read and `irq` known after each reset alone and both), coverage, and both levels routed to GDS with no router violation. The interface cases that the
 bench could not reach before are tested: two engines finishing in one `dec_clk` cycle (cap run), and an
 IRQ_STATUS write and counter reads meeting an event (unit bench). The clock skew script measures what the
-specification defines, the worst pair with the shared path's derate removed. On the RTL before commit 578f1da,
-in run *closure 1*, every check of
-the engine passed but its mutant draw, data slew included, and every check of the top passed but levels, which
-waits on the engine: setup and hold in every mode and corner, data and clock slew, port skew, IR drop,
-routing, DRC, LVS, equivalence, power, gate-level simulation, crossings, coverage, the mutant draw and the
-constraint checks. The project's flat timing of the top through both netlists meets setup and hold in every
-mode and corner, and the engine's flat insertion and skew meet their limits. Each bank keeps its own address
+specification defines, the worst pair with the shared path's derate removed. On the current RTL, in run *closure 4*, sign-off passed every
+check of both levels: setup and hold in every mode and corner, data and clock slew, port skew, IR drop,
+routing, DRC, LVS, equivalence, power, gate-level simulation, crossings, coverage, the mutant draws, the levels
+check and the constraint checks. The project's own checks that stay open are listed below. Each bank keeps its own address
 and write-data registers beside its macro. The top's final grid is built by the pdn stage (*cluster grid 2*);
 the ECO stage swaps only flavours of the same cell.
 
 
-Open, and listed in signoff/pending where the sign-off command judges it:
+Open, each with its row in signoff/pending where a check judges it:
 
-- the top's sign-off of run *closure 4*: at this commit its DRC, levels and goals checks had not ended;
 - the engine's clock tree and area in run *closure 4*, after the unload's 730 new registers: share 319.5 ps
   and skew 119.3 ps at aged SS against 250 ps and 100 ps, 13.55% of its clock wire below M5 against 5%, and
   utilization 51.86% against the plan's 45 to 47% at the outline that the specification's die area goal fixes
   (run *closure 1*: 296.2 ps, skew 97.0 ps, 9.42% and 48.85%);
-- the top's clock: the trunk reaches the engine pins at 229.5 to 233.2 ps flat against its 200 ps share, and
-  skew through both levels is 151.4 ps at aged SS, 108.3 ps at TT and 105.4 ps at FF against 100 ps, with
-  insertion passing at 544.1 ps (run *closure 3*); the engine trees take 310.9 to 311.2 ps of it against their
-  250 ps share. A
-  wide rule on the trunk assigned after global routing took the slowest line of an earlier layout from 249.0
-  to 212.2 ps but put more clock wire below M6 (run *cluster trunk 1*), and assigned before it, it stopped the
-  global router (run *cluster grid 2*). 9.66% of the top's clock wire lies below M6 against 5% (6.73% in run *closure 1*);
+- the project's flat timing of the top through both netlists misses setup by 7.5 ps at func SS on the
+  `scan_out[80]` path that sign-off reads at +4.9 ps (run *closure 4*); hold passes at +5.9 ps. The two time
+  the engines differently (flat netlists against the engine's Liberty views) and reference the port budgets to
+  different registers (see the weaknesses below);
+- the top's clock: the trunk reaches the engine pins at 229.5 to 232.9 ps flat against its 200 ps share, and
+  skew through both levels is 158.2 ps at aged SS, 117.6 ps at TT and 114.8 ps at FF against 100 ps, with
+  insertion passing at 549.7 ps (run *closure 4*); the engine trees take 316.7 to 317.0 ps of it against their
+  250 ps share. A wide rule on the trunk assigned after global routing took the slowest line of an earlier
+  layout from 249.0 to 212.2 ps but put more clock wire below M6 (run *cluster trunk 1*), and assigned before
+  it, it stopped the global router (run *cluster grid 2*). 9.65% of the top's clock wire lies below M6 against
+  5% (6.73% in run *closure 1*);
 - the engine's Liberty views read up to 46.7 ps more setup slack than flat timing on paths into an engine at
   SS and up to 20.7 ps more hold slack (the hand-off of run *release 2*; no hand-off was built from run
   *closure 1*), and sign-off's timing of the top rests on them, so the project's flat timing through both
@@ -139,7 +139,7 @@ Open, and listed in signoff/pending where the sign-off command judges it:
 Weaknesses found on the way, not judged by sign-off:
 
 - the engine's mutant check leaves three survivors in its main draw and one in control (27 of 30 and 19 of 20
-  in the check run alone at commit efcd11c), and reasoning from the RTL, not a proof, finds none of them
+  in run *closure 4*), and reasoning from the RTL, not a proof, finds none of them
   visible at an engine port or in the macros' access counts: the fourth symbol of a message turned from 0 to 8
   (`gf_perm.sv:43`), which the message expansion never reads; the datapath clock gate held open by its test
   enable (`clk_gate.sv:10`, pin SE of `u_datapath_gate`), since `decode_active` falls only after the drain has
@@ -174,7 +174,12 @@ Weaknesses found on the way, not judged by sign-off:
   the root with the top's registers) where sign-off chose `u_collect.u_port_buffer.skid_data[75]_reg` (run
   *closure 1*, from a diagnostic session of the flat script). The two therefore read the top's port paths
   differently; that this made the 15.5 ps on `out_last` in run *release 2* was not measured on that layout;
-- the top's DRC on 864 windows ends 104 minutes into its 105-minute sign-off, and sets its length;
+- the top's DRC on 864 windows ends 162 minutes into its 162-minute sign-off (run *closure 4*), and sets its
+  length;
+- the top's `scan_out[80]` path, through 23 buffers from `u_collect.u_port_buffer.skid_valid_reg`, signed off
+  at +4.9 ps in run *closure 4* against +28.8 ps in run *closure 3*; between the two runs the post-route
+  repair stage began placing a repeater every 20 um on port nets, and the two paths were not compared buffer
+  by buffer;
 - the engine's stamps cover the shared global route script, so any edit to it rebuilds the engine too;
 - CI takes 24 to 28 minutes against an aim of 20 (27 minutes 19 seconds on the last landing before run *closure
   1*), set by the top mutant check's equivalence proof;
