@@ -198,7 +198,7 @@ has a synchronous reset, so the clock must run while its reset is asserted, and 
 cycle of its clock. At power-up both resets are held with both clocks running. We release ``fab_rst_n`` no later
 than ``dec_rst_n``, because a ``dec_rst_n`` released while ``fab_rst_n`` is still low keeps ``llr_ready`` low until
 the settings' reset values have crossed after ``fab_rst_n`` ends. After ``dec_rst_n`` is released, ``llr_ready``
-rises by the eighth ``dec_clk`` edge after the first one that samples it high, when an engine is enabled.
+rises as the interface specification's Resets table gives.
 A write to CTRL or ITER_CAP whose data phase has ended crosses even when ``fab_rst_n`` is asserted one to three
 ``fab_clk`` cycles later, and one whose data phase ends in the reset is not taken (interface specification,
 Settings crossing).
