@@ -6,7 +6,8 @@ Each row below is a fault shown by a failing case, with the fix now in the desig
 run that covers it. Rows R1 to R16 come from that review. Rows C1 to C7 are cases found later and settled the
 same way. Rows R6 and C2 also record a later change to their crossings and what working its specification through
 found. Rows D1 to D4 come from the same kind of review of the unload and reset change of rows C5 and C6, given the
-requirements and both specifications only.
+requirements and both specifications only. Row D5 comes from a review of the clock gates that the unload buffers gained
+later, given the requirements, both specifications and the change.
 
 Testbench runs are named by their plusargs (``+test=NAME``), and physical checks by their records in ``runs/``.
 
@@ -281,4 +282,12 @@ Testbench runs are named by their plusargs (``+test=NAME``), and physical checks
      - minor
      - Each statement corrected.
      - none needed
+   * - D5
+     - The specification said that a gate is left closed during a reset when its registers have no reset, but
+       nine gates of ``cn_unit`` and ``vn_unit`` whose registers have none are forced open, and it did not say
+       why the unload buffers need no reset.
+     - minor
+     - The specification names the ten unload gates as the only ones not forced open, and gives the reason:
+       each half is rewritten whole before its beat is loaded.
+     - ``tests/engine/regress.sh`` and the engine bench (results and the 249-cycle unload unchanged)
 

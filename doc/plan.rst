@@ -217,7 +217,9 @@ The unload is bound by the posterior reads, since each of the 1,152 hard decisio
 All five posterior banks are read side by side, each bank through its own block columns (column c is in bank
 c mod 5) at an address of its own, so bank 0, with eight of the 36 columns, sets the length at 256 reads. Each
 bank shifts its decisions into a buffer of two halves, one per beat of the column, and a half is read again only
-after its beat has been loaded into the port register. The beats leave in symbol order, at most one every two
+after its beat has been loaded into the port register. Each half has a clock gate of its own on the free clock,
+open only in the cycles in which a decision arrives for it, so the 640 buffer registers need no load enable and
+stay unclocked outside an unload. The beats leave in symbol order, at most one every two
 cycles, so a bank that runs ahead of the port waits. The buffers hold 640 bits per engine. The LLR port
 could load one codeword per 1,152 cycles, so the engines set the rate.
 
@@ -385,8 +387,9 @@ drives a local load within one cycle. The top units' copies are held one edge lo
 that the top and the engines run from the same edge. Otherwise, after a one-cycle reset, the collector and the
 dispatcher would register the engines' outputs from before the reset. The latencies are given in the interface
 specification. Clock gates are
-``clk_gate`` instances with their test enable on ``scan_en``. Each gate is forced open while its domain is in
-reset, so gated registers see the reset.
+``clk_gate`` instances with their test enable on ``scan_en``. Every gate is forced open while its domain is in
+reset, so gated registers see the reset, except the ten gates of the unload buffers. Their registers have no
+reset, and each half is rewritten whole, 16 decisions of four bits, before its beat is loaded.
 
 Clock tree budgets
 ~~~~~~~~~~~~~~~~~~
@@ -465,16 +468,17 @@ SS).
 Clock trees as built
 ~~~~~~~~~~~~~~~~~~~~
 
-The engine's tree is built by OpenROAD's tree builder on SLVT buffers, with the clock wire above the leaf
-buffers limited to M5 and M6. Two steps surround it. The RTL's twelve clock gates are the kit's smallest
-(``ICGx1``), and each drives the root of a tree of hundreds of registers, so they are sized up to ``ICGx4``
-first. In the first tree the datapath gate at ``ICGx1`` drove 123 fF with a 1.9 ns slew (run *engine cts 1*).
-The fourteen memory clock pins are taken off the tree while it is built, because the builder gives macros a tree
-of their own that runs well ahead of the registers, and are then hung on the nearest leaf net of their own
-clock, one memory to a leaf. In the first routed engine three banks shared a leaf, whose 112 ps slew broke the
-clock limit and marked the worst IR drop. The ``dec_clk`` pin sits at the north edge and the tree's root near the
-middle of the registers, 124 um away, and the port's driver gave 147 ps of slew at the root (run *engine
-signoff 1*). A buffer beside the pin and a repeater halfway to the root now drive that wire.
+The engine's tree is built by its own script, ``flow/clock_ldpc_engine.tcl``, on SLVT buffers, with the clock
+wire above the leaf cells limited to M5 and M6. Every register and memory hangs on a leaf cell beside it. Each of
+the RTL's 22 clock gates (the kit's ``ICGx1``) is sized up to ``ICGx4`` and copied beside every group of up to 16
+of its registers within 25 um. A memory gets a copy of its own on the kit's strongest gate, ``ICGx8DC``, since its
+clock pin loads the copy as much as sixty registers would. A gate behind another gets a copy of the first gate
+beside it, and the few free registers hang on leaf buffers. BUFx8 buffers then drive up to eight leaf cells each,
+BUFx12f buffers up to eight of those within 60 um, and the levels above four each, up to a root that takes four at
+most. The ``dec_clk`` pin sits at the north edge and the root near
+the middle of the registers, about 110 um away, so a buffer beside the pin and a repeater halfway to the root drive
+that wire. The tree builder's own tree was five levels deep below each gate and padded with delay buffers, and
+its macros, given a tree of their own, ran well ahead of the registers (run *engine signoff 2*).
 
 The top's trunk is built by ``flow/clock_ldpc_cluster.tcl``. A root buffer at the ``dec_clk`` pin feeds a hub at
 the centre of the eight engine clock pins, and eight lines of equal segment count and length run from the hub to

@@ -10,9 +10,12 @@
 # behind another gate, so that the second gate adds only its own delay.
 
 set gate_group_size $level_gate_group($design)
+set memory_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 # A group of 16 from a gate behind another spanned 100 um where bisection had left two clusters
-# together, and its registers' clock slew read 135 ps at global route.
-set gate_group_span 40.0
+# together, and its registers' clock slew read 135 ps at global route. At 40 um the groups along
+# the banks' edges still set the latest registers, and the post-route repair buffered some of
+# their nets (run closure 4).
+set gate_group_span 25.0
 
 proc gate_clock_iterm {inst} {
     foreach iterm [$inst getITerms] {
@@ -108,10 +111,18 @@ foreach entry $gates {
     set index 0
     foreach group $groups {
         lassign [centroid $group] x y
+        # A memory's clock pin loads its copy as much as sixty registers would, so the copy is the
+        # kit's strongest gate. On the gate's own size the pin read 30 ps later than the registers
+        # beside it (run closure 4).
+        set master [$gate getMaster]
+        if {[llength $group] == 1 && [[[[lindex $group 0] getInst] getMaster] isBlock]} {
+            set master $memory_gate_master
+        }
         if {$index == 0} {
             set copy $gate
+            if {$master ne [$gate getMaster]} { $copy swapMaster $master }
         } else {
-            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+            set copy [odb::dbInst_create $block $master "[$gate getName]_$index"]
             foreach pin {CLK ENA SE} {
                 [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }

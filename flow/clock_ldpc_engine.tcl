@@ -3,10 +3,10 @@
 # We build the tree from its sinks up. Every register and memory hangs on a leaf cell beside it: a
 # copy of its clock gate (flow/clock_gates.tcl), or a leaf buffer for the few free registers. The
 # leaf cells are then grouped by location, eight at most to a group, and each group gets a buffer at
-# its centroid; the buffers are grouped four to a group, level by level, up to one root. A buffer
-# beside the clock pin drives the root. The tree builder's own tree was five levels
-# deep below each gate and padded with delay buffers (416.8 ps of insertion at aged SS, run engine
-# signoff 2).
+# its centroid; those buffers are grouped eight to a group, and the levels above four to a group,
+# up to one root. A buffer beside the clock pin drives the root. The tree builder's own tree was
+# five levels deep below each gate and padded with delay buffers (416.8 ps of insertion at aged
+# SS, run engine signoff 2).
 
 source [file dirname [info script]]/clock_gates.tcl
 
@@ -43,10 +43,13 @@ foreach group [split_loads $free $gate_group_size $gate_group_span] {
 }
 puts "clock tree: [llength $free] free registers on $index leaf buffers"
 
-# Levels of buffers. The lowest drives eight leaf cells at most over a few um; the levels above
-# drive four each, since a buffer that fanned out over the engine to eight or ten others read
-# 180 ps of slew at their inputs at global route. The root takes up to six, which saves a level
-# of two buffers.
+# Levels of buffers. The lowest drives eight leaf cells at most over a few um, and the second
+# eight of those within 60 um. The levels above drive four each, since a buffer that fanned out
+# over the engine to eight or ten others read 180 ps of slew at their inputs at global route. The
+# root takes four at most. With six, its net ran 124 um below M5 through the engine's centre and
+# read 182 ps of slew at the northern buffers after routing, and the post-route repair put one or
+# two repeaters in front of some of them only, which set those branches 57 ps behind the others
+# (run closure 4).
 set level 0
 while {1} {
     set taps {}
@@ -58,7 +61,10 @@ while {1} {
     if {$level == 1} {
         set groups [split_loads $taps 8 40.0]
         set master BUFx8_ASAP7_75t_SL
-    } elseif {[llength $taps] <= 6} {
+    } elseif {$level == 2} {
+        set groups [split_loads $taps 8 60.0]
+        set master BUFx12f_ASAP7_75t_SL
+    } elseif {[llength $taps] <= 4} {
         set groups [list $taps]
         set master BUFx16f_ASAP7_75t_SL
     } else {

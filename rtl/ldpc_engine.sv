@@ -120,6 +120,8 @@ module ldpc_engine
         .MIN_LAYER_GAP (MIN_LAYER_GAP)
     ) u_row_ctrl (
         .clk              (core_clk),
+        .free_clk         (dec_clk),
+        .test_enable      (scan_en),
         .rst              (rst),
         .llr_valid        (llr_valid_q),
         .llr_tag          (llr_tag_q),

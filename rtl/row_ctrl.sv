@@ -13,6 +13,9 @@ module row_ctrl
     parameter int MIN_LAYER_GAP = 0
 ) (
     input  logic                   clk,
+    // free clock and scan enable for the unload buffers' own gates
+    input  logic                   free_clk,
+    input  logic                   test_enable,
     input  logic                   rst,
 
     // registered engine inputs
@@ -505,13 +508,31 @@ module row_ctrl
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (arrive[bank] && !arrive_offset[4]) begin
-                low_word <= {unload_decisions[4*bank +: 4], low_word[63:4]};
-            end
-            if (arrive[bank] && arrive_offset[4]) begin
-                high_word <= {unload_decisions[4*bank +: 4], high_word[63:4]};
-            end
+        // Each half shifts on a gate of its own, taken from the free clock so that its
+        // registers sit at the same depth of the tree as the rest of the engine.
+        logic low_clk;
+        logic high_clk;
+
+        clk_gate u_low_gate (
+            .clk         (free_clk),
+            .enable      (arrive[bank] && !arrive_offset[4]),
+            .test_enable (test_enable),
+            .gated_clk   (low_clk)
+        );
+
+        clk_gate u_high_gate (
+            .clk         (free_clk),
+            .enable      (arrive[bank] && arrive_offset[4]),
+            .test_enable (test_enable),
+            .gated_clk   (high_clk)
+        );
+
+        always_ff @(posedge low_clk) begin
+            low_word <= {unload_decisions[4*bank +: 4], low_word[63:4]};
+        end
+
+        always_ff @(posedge high_clk) begin
+            high_word <= {unload_decisions[4*bank +: 4], high_word[63:4]};
         end
     end
 
