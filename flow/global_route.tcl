@@ -68,9 +68,14 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     detailed_placement
     # The incremental route cannot move the nets that repair left alone, and it once ended in
-    # congestion (GRT-0116, run engine route 3); every net is then routed anew.
+    # congestion (GRT-0116, run engine route 3); every net is then routed anew, and so are they in
+    # the rounds after it. An incremental round on those new routes stopped the engine's repair with
+    # an edge usage of 65535 (GRT-0229, run closure 5).
     if {!$incremental || [catch {global_route -end_incremental} message]} {
-        if {$incremental} { puts "global route: round $round, incremental route failed: $message" }
+        if {$incremental} {
+            puts "global route: round $round, incremental route failed: $message"
+            set incremental 0
+        }
         global_route -congestion_report_file $out/global_route_congestion_repaired.rpt -verbose
     }
     estimate_parasitics -global_routing
