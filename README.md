@@ -12,8 +12,15 @@ OPEN, with its mutant draw (25 of 30) and 3 data slew pins at FF open; the top f
 missed setup by 0.013 ps at aged SS, with 8 data slew pins and the levels check open. The run took 6 hours 48
 minutes.
 
-**Both levels of the current RTL sign off in run *closure 4*: SIGNOFF PASS for the engine (28 checks passed) and
-for the top (29 passed).** No release or hand-off has been built from that run. Commit 578f1da changed the RTL: the unload reads the five posterior banks side by side, so a
+**The current RTL, commit cd7526b, is not signed off.** It puts the engine's unload buffers on clock gates of
+their own, and the engine's clock tree script now builds a tree whose root takes four buffers at most, with
+memory gate copies on `ICGx8DC` (runs/closure_5.rst gives the cause and the figures). Run *closure 5*, a `make
+signoff` of it from an empty build folder, has built the engine to its detailed route with no router violation;
+its post-route stages, both sign-offs, the top and the project's checks have not run, so the table below still
+gives run *closure 4*.
+
+**Both levels of the RTL of commit 578f1da sign off in run *closure 4*: SIGNOFF PASS for the engine (28 checks
+passed) and for the top (29 passed).** No release or hand-off has been built from that run. Commit 578f1da changed the RTL: the unload reads the five posterior banks side by side, so a
 result leaves an engine in 249 cycles instead of 1,137 and the streams meet the specification's rates (1,911.2
 and 3,642.1 cycles per codeword against about 1,900 and 3,600), and the top units hold `dec_rst_n` one edge
 longer, so a one-cycle reset no longer strands a result. Run *closure 2*, a `make signoff` from an empty build
@@ -97,13 +104,13 @@ gives the counts and their causes).
 
 ## What is closed and open
 
-Closed: the specification and the reference model, the full RTL of both levels (frozen, with four changes
+Closed: the specification and the reference model, the full RTL of both levels (frozen, with five changes
 since, each for a reason from a report or a failing test), the top-level testbench (twelve runs, all passing
 on the RTL, the workload among them measuring the stream rates against the specification's) and the engine's own bench, which is the engine's main bench, the constraints of both modes, the
 four-state reset check (every register read and `irq` known after each reset alone and both), coverage, and both levels routed to GDS with no router violation. The interface cases that the
 bench could not reach before are tested: two engines finishing in one `dec_clk` cycle (cap run), and an
 IRQ_STATUS write and counter reads meeting an event (unit bench). The clock skew script measures what the
-specification defines, the worst pair with the shared path's derate removed. On the current RTL, in run *closure 4*, sign-off passed every
+specification defines, the worst pair with the shared path's derate removed. On the RTL of commit 578f1da, in run *closure 4*, sign-off passed every
 check of both levels: setup and hold in every mode and corner, data and clock slew, port skew, IR drop,
 routing, DRC, LVS, equivalence, power, gate-level simulation, crossings, coverage, the mutant draws, the levels
 check and the constraint checks. The project's own checks that stay open are listed below. Each bank keeps its own address
@@ -116,7 +123,14 @@ Open, each with its row in signoff/pending where a check judges it:
 - the engine's clock tree and area in run *closure 4*, after the unload's 730 new registers: share 319.5 ps
   and skew 119.3 ps at aged SS against 250 ps and 100 ps, 13.55% of its clock wire below M5 against 5%, and
   utilization 51.86% against the plan's 45 to 47% at the outline that the specification's die area goal fixes
-  (run *closure 1*: 296.2 ps, skew 97.0 ps, 9.42% and 48.85%);
+  (run *closure 1*: 296.2 ps, skew 97.0 ps, 9.42% and 48.85%). The rebuilt tree of run *closure 5* reads, on an
+  extraction of its detailed route before the post-route stages, skew 95.5 ps, share 291.3 ps and 11.07% of
+  that clock wire below M5, against 107.7 ps, 313.5 ps and 15.96% for run *closure 4* at the same point; the
+  flat figures wait for the finished layout, and its post-route repair stage was about to buffer the root's
+  net in front of one branch (89.1 ps of slew at SS at its northern buffer), which has not been seen through. Utilization
+  stays about three points over run *closure 1* (51.07% after the tree stage against 47.94%): the unload's
+  registers, logic and repair buffers take 571 um2 at placement, and gating the buffers took off no placed
+  area;
 - the project's flat timing of the top through both netlists misses setup by 7.5 ps at func SS on the
   `scan_out[80]` path that sign-off reads at +4.9 ps (run *closure 4*); hold passes at +5.9 ps. The two time
   the engines differently (flat netlists against the engine's Liberty views) and reference the port budgets to
@@ -189,7 +203,7 @@ Weaknesses found on the way, not judged by sign-off:
 
 ## RTL freeze
 
-The RTL was frozen at commit aa200b7. Four changes have been made since, each with its reason.
+The RTL was frozen at commit aa200b7. Five changes have been made since, each with its reason.
 
 - Commits 7073560 and 7ecbda4, with a reason from a report: the testbench assertions of the engine's units
   (`vn_unit`, `cn_unit`, `c2v_sort`, `bank_port`, `parity_check`, `row_ctrl`) wait for the first reset, as
@@ -219,6 +233,14 @@ The RTL was frozen at commit aa200b7. Four changes have been made since, each wi
   engine benches' unload bound failed, at 2,022 and 3,753 cycles per codeword and 1,137 cycles). A result now
   leaves in 249 cycles and the streams measure 1,911.2 and 3,642.1. Design review rows C5, C6 and D1 to D4
   record the change and its review.
+
+- Commit cd7526b, with a reason from a report: the layout check of run *closure 4* read the engine's
+  utilization at 51.86%, three points over run *closure 1*, after the unload's buffers came in. Each half of a
+  bank's unload buffer now shifts on a clock gate of its own from `dec_clk`, open only when a decision arrives
+  for it, so the 640 registers need no load enable (58,026 cells at synthesis against 58,340) and are
+  unclocked outside an unload. Placement's repair added as much area back, so the placed area did not fall (run
+  *closure 5*). The engine regression and the engine bench give the same results and the same 249-cycle
+  unload. Design review row D5 records its review.
 
 From here an RTL change needs a reason from a report, a review finding or a failing test.
 
@@ -255,8 +277,9 @@ after each, and a stage is redone when the content of its inputs changes:
     make handoff HANDOFF_RUN=NAME
 
 The engine's clock tree is built by its own script (`flow/clock_ldpc_engine.tcl`): each RTL clock gate is
-copied beside every group of up to 16 registers, memories and gates behind gates get copies of their own, and
-levels of SLVT buffers join the copies to a root beside the engine's centre. The top's trunk is built by
+copied beside every group of up to 16 registers within 25 um, memories get copies of their own on `ICGx8DC`,
+gates behind gates get copies of the first gate beside them, and levels of SLVT buffers join the copies to a
+root of at most four taps beside the engine's centre. The top's trunk is built by
 `flow/clock_ldpc_cluster.tcl` and its register trees by the tree builder. Global route repairs slew, load and
 setup in up to three rounds after its routes are redone. At both levels a post-route repair stage
 (`flow/eco_slew.tcl`) then buffers the nets within 15 ps of the data slew limit (with a repeater every 20 um on
