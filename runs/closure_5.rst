@@ -14,7 +14,7 @@ engine, clock tree                          7 minutes       877 gate copies of 2
 engine, global route, first                 75 minutes      stopped in its third repair round (GRT-0229)
 engine, global route, again                 57 minutes      setup -13.1 ps, hold -13.4 ps after three rounds
 engine, detailed route                      67 minutes      no router violation
-post-route repair stage                     stopped         by the session's end, in its first repair round
+post-route repair stage                     not ended       in its full route at this record
 the rest, sign-off, the top, checks         not run
 =========================================== =============== ===========================================================
 
@@ -89,9 +89,11 @@ their wire below M5.
 The root's net now routes on M5 and M6 (1.6 of 236.2 um below), but its northern buffer, 88 um from the root,
 reads 89.1 ps of slew at aged SS. The post-route repair stage read no register or memory pin over 60 ps at TT
 (worst 46.5 ps), and took two clock nets into its first round as nets with a pin within 15 ps of the data limit
-at SS; on the extraction above those are the root's net and one first-level net (75.9 ps). A repeater in front
-of one branch would delay that branch alone, as in run *closure 4*. The stage was stopped there by the
-session's end, so what it does to the tree has not been seen.
+at SS; on the extraction above those are the root's net and one first-level net (75.9 ps). Its repair put
+three buffers on one of those two nets and two on the other, and read setup -65.4 ps at SS on its estimate
+afterwards (-30.2 ps before). Which branches those buffers stand in front of has not been read; in run
+*closure 4* such buffers delayed some branches only. The stage was in its full route at this record and ends
+with the session, so the routed tree after it has not been measured.
 
 .. image:: closure_5_engine.png
 
@@ -113,6 +115,6 @@ elsewhere in the engine.
 Not run
 -------
 
-The post-route repair stages (stopped in the first), the ECO stage, the final stage, the GDS, the views, both
+The post-route repair stages (the first not ended), the ECO stage, the final stage, the GDS, the views, both
 sign-offs, the top's flow and ``make checks`` did not run. The project's flat timing, clock-layer and layout checks
 have not been run on this layout, so the README's table and signoff/pending still give run *closure 4*'s figures.

@@ -126,9 +126,9 @@ Open, each with its row in signoff/pending where a check judges it:
   (run *closure 1*: 296.2 ps, skew 97.0 ps, 9.42% and 48.85%). The rebuilt tree of run *closure 5* reads, on an
   extraction of its detailed route before the post-route stages, skew 95.5 ps, share 291.3 ps and 11.07% of
   that clock wire below M5, against 107.7 ps, 313.5 ps and 15.96% for run *closure 4* at the same point; the
-  flat figures wait for the finished layout, and its post-route repair stage was about to buffer the root's
-  net in front of one branch (89.1 ps of slew at SS at its northern buffer), which has not been seen through. Utilization
-  stays about three points over run *closure 1* (51.07% after the tree stage against 47.94%): the unload's
+  flat figures wait for the finished layout. The root's net still reads 89.1 ps of slew at SS at its northern
+  buffer, and the post-route repair stage put buffers on it, which in run *closure 4* delayed some branches
+  only; that stage had not ended at the landing. Utilization stays about three points over run *closure 1* (51.07% after the tree stage against 47.94%): the unload's
   registers, logic and repair buffers take 571 um2 at placement, and gating the buffers took off no placed
   area;
 - the project's flat timing of the top through both netlists misses setup by 7.5 ps at func SS on the
