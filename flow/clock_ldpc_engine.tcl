@@ -80,6 +80,21 @@ while {1} {
     puts "clock tree: level $level, [llength $taps] taps on $index $master"
 }
 
+# The root's taps move a quarter of the way toward the root. At their centroids the northern one lay
+# 88 um from the root, and its routed branch detoured round the centre column, read 89.1 ps of slew
+# at aged SS and came about 18 ps later than the other branches, and the post-route repair buffered
+# that net (run closure 5). Moved, the global route's estimate read every tree input above the
+# first level under 67 ps and skew 85.9 ps against 109.7 ps for the same tree unmoved; repeaters
+# halfway to every tap instead read 109.5 ps (run tree trial 1).
+set root [[lindex $taps 0] getInst]
+lassign [$root getLocation] root_x root_y
+foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {int($x + 0.25 * ($root_x - $x))}] [expr {int($y + 0.25 * ($root_y - $y))}]
+}
+
 # The pin's buffer, 2 um inside the core, drives the root.
 set core [$block getCoreArea]
 set box [[lindex [$clock_port getBPins] 0] getBBox]
