@@ -50,6 +50,26 @@ est::set_parasitics_src placement
 # it detours, and scan_out[4]'s last 47 um, estimated under the limit, routed as 84 um and read
 # 102.5 ps at SS (run closure 2).
 set port_repeater_distance 20.0
+
+# A clock net's driver first steps up one size, which speeds all of the net's branches alike; a
+# buffer in front of part of its loads delays those branches only. The post-route repair of run
+# closure 4 buffered five clock nets, some branches only, and its flat skew read 119.3 ps on the
+# finished layout against 107.7 ps on the detailed route's extraction. On run closure 5's detailed
+# route, buffers on the root's net and a first-level net left setup at -65.4 ps at SS on the
+# stage's estimate, and the step-up -32.0 ps (run tree trial 1). A net whose driver is already the
+# largest of its kind, or that a register or a port drives, gets buffers as before.
+set clock_step_up {
+    BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+    ICGx4_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+}
+proc clock_driver {net} {
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
 set slower_buffers [get_lib_cells {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_R INV*}]
 for {set round 1} {$round <= 3} {incr round} {
     set clock_nets {}
@@ -75,6 +95,14 @@ for {set round 1} {$round <= 3} {incr round} {
 
     set_dont_use $slower_buffers
     dict for {name net} $clock_nets {
+        set driver [clock_driver $net]
+        if {$driver ne "" && [dict exists $clock_step_up [[$driver getMaster] getName]]} {
+            set master [dict get $clock_step_up [[$driver getMaster] getName]]
+            puts "eco_slew: [$driver getName] on [get_full_name $net] from [[$driver getMaster] getName] to $master"
+            $driver swapMaster [[ord::get_db] findMaster $master]
+            continue
+        }
+        puts "eco_slew: buffers on clock net [get_full_name $net]"
         rsz::repair_net_cmd $net [sta::distance_ui_sta 1000.0] 40.0 20.0
     }
     unset_dont_use $slower_buffers

@@ -75,4 +75,5 @@ engine eco 6, second pass  engine     eco      -0.4    -0.4     +5.9       0    
 closure 3, top             cluster    signoff  +28.8   0        +15.2      0     2,965 um2 (top)        closure_3.rst
 closure 4, both            both       signoff  +4.9    0        +16.0      0     2,968 um2 (top)        closure_4.rst
 closure 5, engine route    engine     route    -30.2   n/a      +16.2      0     10,426 um2 (51.69%)    closure_5.rst
+tree trial 1               engine     global   n/a     n/a      n/a        n/a   n/a                    tree_trial_1.rst
 ========================== ========== ======== ======= ======== ========== ===== ====================== ==========================================
