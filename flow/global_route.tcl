@@ -41,20 +41,25 @@ global_route -congestion_report_file $out/global_route_congestion_repaired.rpt -
 estimate_parasitics -global_routing
 
 # The new routes leave some nets slower than repair saw them (scan_out[3] at 170 ps after the second
-# route in run engine route 2), so slew, load and setup are repaired again on them, and every net
-# is routed anew after each repair. Rounds that routed every net anew found new long routes each
-# time, and the last one left a 40 fF net with 523 ps of slew and -123 ps of setup (run engine route
-# 3); the post-route repair stage takes such nets since. Routing only the nets that repair touched
-# stopped the top with GRT-0228 and the engine with GRT-0116 and GRT-0229 (run closure 5), and
-# where it ran through, its congestion passes tore up nets that repair had left alone and routed
-# them again off their clock layers: after three such rounds the root's clock net had 104 of its
-# 206 um of guides below M5 and read 95.7 ps of slew at SS at its northern tap, and the guides of
+# route in run engine route 2), so slew, load and setup are repaired again on them. In the engine
+# only the nets that repair touched are routed again: rounds that routed every net anew found new
+# long routes each time, and the last one left a 40 fF net with 523 ps of slew and -123 ps of setup
+# (run engine route 3), and rounds that did so again left nets 35 um long on guides of 400 um, 693 ps
+# of slew at SS and setup -192.8 ps (run closure 6, second try). The top routes every net anew,
+# since incremental routing around repair stopped it with GRT-0228.
+#
+# An incremental route that meets congestion tears up the nets that cross it, repaired or not, and
+# routes them again off their clock layers: after three such rounds the root's clock net had 104 of
+# its 206 um of guides below M5 and read 95.7 ps of slew at SS at its northern tap, and the guides of
 # the clock wire above the leaf cells lay 7.21% below M5, against 2.74% when every net of that
-# database was routed anew (run closure 6, first try).
+# database was routed anew (run closure 6, first try). With -allow_congestion the rounds route only
+# the nets that repair touched and leave the rest, clock nets among them, as they were.
+set incremental [expr {$design ne "ldpc_cluster"}]
 for {set round 1} {$round <= 3} {incr round} {
     set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "global route: round $round, $misses slew and load misses"
     if {$misses == 0} break
+    if {$incremental} { global_route -start_incremental -allow_congestion }
     if {$design eq "ldpc_cluster"} {
         # The resizer routes its own changes on the global routes, which ended in congestion (GRT-0232)
         # in the first round of the top on the fourth engine layout (run release 1). Its changes stand,
@@ -70,7 +75,17 @@ for {set round 1} {$round <= 3} {incr round} {
         repair_timing -setup -setup_margin 5 -repair_tns 100
     }
     detailed_placement
-    global_route -congestion_report_file $out/global_route_congestion_repaired.rpt -verbose
+    # The incremental route cannot move the nets that repair left alone, and it once ended in
+    # congestion (GRT-0116, run engine route 3); every net is then routed anew, and so are they in
+    # the rounds after it. An incremental round on those new routes stopped the engine's repair with
+    # an edge usage of 65535 (GRT-0229, run closure 5).
+    if {!$incremental || [catch {global_route -end_incremental} message]} {
+        if {$incremental} {
+            puts "global route: round $round, incremental route failed: $message"
+            set incremental 0
+        }
+        global_route -congestion_report_file $out/global_route_congestion_repaired.rpt -verbose
+    }
     estimate_parasitics -global_routing
 }
 
