@@ -475,7 +475,9 @@ of its registers within 25 um. A memory gets a copy of its own on the kit's stro
 clock pin loads the copy as much as sixty registers would. A gate behind another gets a copy of the first gate
 beside it, and the few free registers hang on leaf buffers. BUFx8 buffers then drive up to eight leaf cells each,
 BUFx12f buffers up to eight of those within 60 um, and the levels above four each, up to a root that takes four at
-most. The ``dec_clk`` pin sits at the north edge and the root near
+most. The root's four taps stand a quarter of the way from their groups' centroids toward the root, which takes the
+longest of its branches from 88 to about 66 um. A clock net that the post-route repair finds near the slew limit
+gets the next size of its driver before any buffer goes on it. The ``dec_clk`` pin sits at the north edge and the root near
 the middle of the registers, about 110 um away, so a buffer beside the pin and a repeater halfway to the root drive
 that wire. The tree builder's own tree was five levels deep below each gate and padded with delay buffers, and
 its macros, given a tree of their own, ran well ahead of the registers (run *engine signoff 2*).

@@ -52,8 +52,10 @@ estimate_parasitics -global_routing
 # routes them again off their clock layers: after three such rounds the root's clock net had 104 of
 # its 206 um of guides below M5 and read 95.7 ps of slew at SS at its northern tap, and the guides of
 # the clock wire above the leaf cells lay 7.21% below M5, against 2.74% when every net of that
-# database was routed anew (run closure 6, first try). With -allow_congestion the rounds route only
-# the nets that repair touched and leave the rest, clock nets among them, as they were.
+# database was routed anew (run closure 6, first try). With -allow_congestion the root's net kept
+# most of its guides on M5 and M6, but two second-level nets that no repair had touched still came
+# out with 98.6 and 70.7 um of guides below M5, and the clock wire's guides lay 6.23% below M5 (run
+# closure 6, third try).
 set incremental [expr {$design ne "ldpc_cluster"}]
 for {set round 1} {$round <= 3} {incr round} {
     set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]

@@ -76,4 +76,5 @@ closure 3, top             cluster    signoff  +28.8   0        +15.2      0    
 closure 4, both            both       signoff  +4.9    0        +16.0      0     2,968 um2 (top)        closure_4.rst
 closure 5, engine route    engine     route    -30.2   n/a      +16.2      0     10,426 um2 (51.69%)    closure_5.rst
 tree trial 1               engine     global   n/a     n/a      n/a        n/a   n/a                    tree_trial_1.rst
+closure 6, engine route    engine     route    -10.3   n/a      +0.4       0     n/a                    closure_6.rst
 ========================== ========== ======== ======= ======== ========== ===== ====================== ==========================================

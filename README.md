@@ -15,9 +15,13 @@ minutes.
 **The current RTL, commit cd7526b, is not signed off.** It puts the engine's unload buffers on clock gates of
 their own, and the engine's clock tree script now builds a tree whose root takes four buffers at most, with
 memory gate copies on `ICGx8DC` (runs/closure_5.rst gives the cause and the figures). Run *closure 5*, a `make
-signoff` of it from an empty build folder, has built the engine to its detailed route with no router violation;
-its post-route stages, both sign-offs, the top and the project's checks have not run, so the table below still
-gives run *closure 4*.
+signoff` of it from an empty build folder, built the engine to its detailed route with no router violation. Run
+*closure 6* rebuilt the engine from its clock tree in that folder at commit 65ee2f7: the root's four taps move a
+quarter of the way toward the root, the post-route repair steps a clock net's driver up before it buffers the
+net, and the global route's repair rounds allow congestion (runs/tree_trial_1.rst and runs/closure_6.rst). It
+reached the detailed route with no router violation, but two second-level clock nets were routed again below
+M5 in the global route's rounds. No post-route stage, sign-off, top flow or project check has run on the current
+flow, so the table below still gives run *closure 4*.
 
 **Both levels of the RTL of commit 578f1da sign off in run *closure 4*: SIGNOFF PASS for the engine (28 checks
 passed) and for the top (29 passed).** No release or hand-off has been built from that run. Commit 578f1da changed the RTL: the unload reads the five posterior banks side by side, so a
@@ -126,9 +130,12 @@ Open, each with its row in signoff/pending where a check judges it:
   (run *closure 1*: 296.2 ps, skew 97.0 ps, 9.42% and 48.85%). The rebuilt tree of run *closure 5* reads, on an
   extraction of its detailed route before the post-route stages, skew 95.5 ps, share 291.3 ps and 11.07% of
   that clock wire below M5, against 107.7 ps, 313.5 ps and 15.96% for run *closure 4* at the same point; the
-  flat figures wait for the finished layout. The root's net still reads 89.1 ps of slew at SS at its northern
-  buffer, and the post-route repair stage put buffers on it, which in run *closure 4* delayed some branches
-  only; that stage had not ended at the landing. Utilization stays about three points over run *closure 1* (51.07% after the tree stage against 47.94%): the unload's
+  flat figures wait for the finished layout. There the root's net read 89.1 ps of slew at SS at its northern
+  buffer, and the post-route repair stage put buffers on it. Run *closure 6* moved the root's taps in, which
+  on the global route's estimate before repair took skew from 109.7 to 85.9 ps (run *tree trial 1*), but the
+  global route's incremental repair rounds routed clock nets again off their layers: on its detailed route
+  14.92% of that clock wire lies below M5, 171.6 um of it on two second-level nets, and on an extraction of that
+  route skew reads 99.3 ps and share 288.0 ps at aged SS. Utilization stays about three points over run *closure 1* (51.07% after the tree stage against 47.94%): the unload's
   registers, logic and repair buffers take 571 um2 at placement, and gating the buffers took off no placed
   area;
 - the project's flat timing of the top through both netlists misses setup by 7.5 ps at func SS on the
@@ -279,12 +286,13 @@ after each, and a stage is redone when the content of its inputs changes:
 The engine's clock tree is built by its own script (`flow/clock_ldpc_engine.tcl`): each RTL clock gate is
 copied beside every group of up to 16 registers within 25 um, memories get copies of their own on `ICGx8DC`,
 gates behind gates get copies of the first gate beside them, and levels of SLVT buffers join the copies to a
-root of at most four taps beside the engine's centre. The top's trunk is built by
+root of at most four taps beside the engine's centre, each tap a quarter of the way in from its group's
+centroid toward the root. The top's trunk is built by
 `flow/clock_ldpc_cluster.tcl` and its register trees by the tree builder. Global route repairs slew, load and
 setup in up to three rounds after its routes are redone. At both levels a post-route repair stage
 (`flow/eco_slew.tcl`) then buffers the nets within 15 ps of the data slew limit (with a repeater every 20 um on
-a net that ends on a port, every 50 um on others) and the paths under 5 ps of hold against the extracted routed
-layout, and routes every net again on its guides (release 1.0 ran it in the engine only, with a 5 ps margin).
+a net that ends on a port, every 50 um on others; a clock net's driver first steps up one size) and the paths
+under 5 ps of hold against the extracted routed layout, and routes every net again on its guides (release 1.0 ran it in the engine only, with a 5 ps margin).
 A second stage (`flow/eco_slew_fix.tcl`) reads that route's extraction, buffers the data nets still within 5 ps
 of the slew limit, repairs hold under 5 ps, and routes only the nets that changed. The ECO stage swaps cells to other flavours of the same cell against the
 extracted routed database, faster for setup (with a margin of 10 ps in the engine and 25 ps at the top) and for the drivers of pins and ports over the slew limit and
