@@ -10,6 +10,59 @@ set_dont_use $kit_dont_use
 set_routing_layers -signal M2-$level_top_layer($design) -clock $level_clock_layers($design)
 set_global_routing_layer_adjustment M2-$level_top_layer($design) $level_route_adjustment($design)
 
+# Each clock net's pins, as instance/pin and position, and its route guides
+proc clock_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [list [$bterm getName] [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]]
+    }
+    return [lsort $pins]
+}
+
+proc save_clock_guides {} {
+    set saved [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+                [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+        }
+        dict set saved [$net getName] [list [clock_net_pins $net] $guides]
+    }
+    return $saved
+}
+
+# A net whose pins moved, or that repair changed, keeps the guides of its last route.
+proc restore_clock_guides {saved} {
+    set block [ord::get_db_block]
+    set restored 0
+    set kept {}
+    dict for {name entry} $saved {
+        lassign $entry pins guides
+        set net [$block findNet $name]
+        if {$net eq "NULL" || $net eq "" || [clock_net_pins $net] ne $pins || ![llength $guides]} {
+            lappend kept $name
+            continue
+        }
+        $net clearGuides
+        foreach guide $guides {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested term jumper
+            set made [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            $made setIsConnectedToTerm $term
+            $made setIsJumper $jumper
+        }
+        incr restored
+    }
+    puts "global route: clock guides of the first route put back on $restored nets, [llength $kept] kept their own\
+        [lrange $kept 0 9]"
+}
+
 pin_access
 global_route -congestion_report_file $out/global_route_congestion.rpt -verbose
 
@@ -56,6 +109,10 @@ estimate_parasitics -global_routing
 # most of its guides on M5 and M6, but two second-level nets that no repair had touched still came
 # out with 98.6 and 70.7 um of guides below M5, and the clock wire's guides lay 6.23% below M5 (run
 # closure 6, third try).
+#
+# The clock nets' guides are therefore kept from this route, which repair was judged on, and put
+# back after the rounds on every clock net whose pins have not moved (see restore_clock_guides).
+set clock_guides [save_clock_guides]
 set incremental [expr {$design ne "ldpc_cluster"}]
 for {set round 1} {$round <= 3} {incr round} {
     set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -91,7 +148,9 @@ for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -global_routing
 }
 
-puts "global route: after repair"
+restore_clock_guides $clock_guides
+
+puts "global route: after repair (timing on the rounds' own routes)"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
