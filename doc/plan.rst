@@ -468,19 +468,21 @@ SS).
 Clock trees as built
 ~~~~~~~~~~~~~~~~~~~~
 
-The engine's tree is built by its own script, ``flow/clock_ldpc_engine.tcl``, on SLVT buffers, with the clock
-wire above the leaf cells limited to M5 and M6. Every register and memory hangs on a leaf cell beside it. Each of
-the RTL's 22 clock gates (the kit's ``ICGx1``) is sized up to ``ICGx4`` and copied beside every group of up to 16
-of its registers within 25 um. A memory gets a copy of its own on the kit's strongest gate, ``ICGx8DC``, since its
-clock pin loads the copy as much as sixty registers would. A gate behind another gets a copy of the first gate
-beside it, and the few free registers hang on leaf buffers. BUFx8 buffers then drive up to eight leaf cells each,
-BUFx12f buffers up to eight of those within 60 um, and the levels above four each, up to a root that takes four at
-most. The root's four taps stand a quarter of the way from their groups' centroids toward the root, which takes the
-longest of its branches from 88 to about 66 um. A clock net that the post-route repair finds near the slew limit
-gets the next size of its driver before any buffer goes on it. The ``dec_clk`` pin sits at the north edge and the root near
-the middle of the registers, about 110 um away, so a buffer beside the pin and a repeater halfway to the root drive
-that wire. The tree builder's own tree was five levels deep below each gate and padded with delay buffers, and
-its macros, given a tree of their own, ran well ahead of the registers (run *engine signoff 2*).
+The engine's tree is built by its own script, ``flow/clock_ldpc_engine.tcl``, on SLVT buffers, with the clock wire
+above the leaf cells limited to M5 and M6. Every register and memory hangs on a leaf cell beside it. Each of the
+RTL's 22 clock gates (the kit's ``ICGx1``) is sized up to ``ICGx4`` and copied beside every group of up to 16 of
+its registers within 25 um. A memory gets a copy of its own on the kit's strongest gate, ``ICGx8DC``, since its
+clock pin loads the copy as much as sixty registers would. Every gate takes the free clock. The gates of the parked
+entries and the check node's operands have the datapath gate's enable ANDed into their own, so that their registers
+see one gate delay rather than two. The few free registers hang on leaf buffers. BUFx8 buffers then drive up to
+eight leaf cells each, BUFx12f buffers up to eight of those within 60 um, and the levels above four each, up to a
+root that takes four at most. The root's four taps stand a quarter of the way from their groups' centroids toward
+the root, which takes the longest of its branches from 88 to about 66 um. A clock net that the post-route repair
+finds near the slew limit gets the next size of its driver before any buffer goes on it. The ``dec_clk`` pin sits
+at the north edge and the root near the middle of the registers, about 110 um away, so a buffer beside the pin and
+a repeater halfway to the root drive that wire. The tree builder's own tree was five levels deep below each gate
+and padded with delay buffers, and its macros, given a tree of their own, ran well ahead of the registers (run
+*engine signoff 2*).
 
 The top's trunk is built by ``flow/clock_ldpc_cluster.tcl``. A root buffer at the ``dec_clk`` pin feeds a hub at
 the centre of the eight engine clock pins, and eight lines of equal segment count and length run from the hub to

@@ -6,8 +6,9 @@
 # group of nearby registers turns the gates into leaf cells: one shared tree carries the free clock
 # to every copy. The copies share the enable and test enable of their gate, so each register sees
 # the same gated clock as before. A memory gets a copy of its own beside its clock pin, which puts
-# the pin at the registers' depth on a short wire, and so does each copy of a gate that stands
-# behind another gate, so that the second gate adds only its own delay.
+# the pin at the registers' depth on a short wire. Every gate of the engine's RTL takes the free
+# clock, because a gate behind another put a second gate delay on the latest registers. A gate
+# that stood behind another would still get a copy of the first gate for each of its own copies.
 
 set gate_group_size $level_gate_group($design)
 set memory_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]

@@ -9,6 +9,9 @@ module cn_unit
 (
     input  logic         clk,
     input  logic         merge_clk,
+    // free clock and the enable of clk's gate, for the operand gates
+    input  logic         free_clk,
+    input  logic         datapath_enable,
     input  logic         rst,
     input  logic         test_enable,
 
@@ -173,16 +176,19 @@ module cn_unit
     logic forward_feed_clk;
     logic backward_feed_clk;
 
+    // The operand gates take the free clock with the enable of clk's gate ANDed into their own,
+    // which keeps a second gate off the operands' clock path. Both gates latch their enables while
+    // the clock is low and share the test enable, so the operands are clocked on the same edges.
     clk_gate u_forward_feed_gate (
-        .clk         (clk),
-        .enable      (rst || (feed_load && feed_forward)),
+        .clk         (free_clk),
+        .enable      (datapath_enable && (rst || (feed_load && feed_forward))),
         .test_enable (test_enable),
         .gated_clk   (forward_feed_clk)
     );
 
     clk_gate u_backward_feed_gate (
-        .clk         (clk),
-        .enable      (rst || (feed_load && !feed_forward)),
+        .clk         (free_clk),
+        .enable      (datapath_enable && (rst || (feed_load && !feed_forward))),
         .test_enable (test_enable),
         .gated_clk   (backward_feed_clk)
     );
@@ -300,15 +306,15 @@ module cn_unit
     logic left_operand_clk;
 
     clk_gate u_right_operand_gate (
-        .clk         (clk),
-        .enable      (rst || right_operand_load),
+        .clk         (free_clk),
+        .enable      (datapath_enable && (rst || right_operand_load)),
         .test_enable (test_enable),
         .gated_clk   (right_operand_clk)
     );
 
     clk_gate u_left_operand_gate (
-        .clk         (clk),
-        .enable      (rst || left_operand_load),
+        .clk         (free_clk),
+        .enable      (datapath_enable && (rst || left_operand_load)),
         .test_enable (test_enable),
         .gated_clk   (left_operand_clk)
     );

@@ -72,6 +72,7 @@ module ldpc_engine
     logic datapath_clk;
     logic merge_clk;
     logic decode_active;
+    logic datapath_enable;
     logic merge_clock_enable;
 
     clk_gate u_core_gate (
@@ -81,9 +82,12 @@ module ldpc_engine
         .gated_clk   (core_clk)
     );
 
+    // also ANDed into the unit gates that take the free clock
+    assign datapath_enable = rst || decode_active;
+
     clk_gate u_datapath_gate (
         .clk         (dec_clk),
-        .enable      (rst || decode_active),
+        .enable      (datapath_enable),
         .test_enable (scan_en),
         .gated_clk   (datapath_clk)
     );
@@ -251,6 +255,8 @@ module ldpc_engine
     vn_unit u_vn_unit (
         .clk                  (core_clk),
         .datapath_clk         (datapath_clk),
+        .free_clk             (dec_clk),
+        .datapath_enable      (datapath_enable),
         .rst                  (rst),
         .test_enable          (scan_en),
         .posterior_data       (posterior_data),
@@ -305,6 +311,8 @@ module ldpc_engine
     cn_unit u_cn_unit (
         .clk                (datapath_clk),
         .merge_clk          (merge_clk),
+        .free_clk           (dec_clk),
+        .datapath_enable    (datapath_enable),
         .rst                (rst),
         .test_enable        (scan_en),
         .slot_active        (slot_active),

@@ -8,6 +8,9 @@ module vn_unit
 (
     input  logic                   clk,
     input  logic                   datapath_clk,
+    // free clock and the datapath gate's enable, for the parked entries' own gates
+    input  logic                   free_clk,
+    input  logic                   datapath_enable,
     input  logic                   rst,
     input  logic                   test_enable,
 
@@ -377,13 +380,16 @@ module vn_unit
         end
     end
 
+    // Each entry's gate takes the free clock with the datapath gate's enable ANDed into its own,
+    // which keeps a second gate off the entry's clock path. Both gates latch their enables while the
+    // clock is low and share the test enable, so the entry is clocked on the same edges as before.
     for (genvar entry = 0; entry < PARK_DEPTH; entry++) begin : g_parked
         logic    entry_clk;
         parked_t stored;
 
         clk_gate u_entry_gate (
-            .clk         (datapath_clk),
-            .enable      (rst || (push && push_index == 3'(entry))),
+            .clk         (free_clk),
+            .enable      (datapath_enable && (rst || (push && push_index == 3'(entry)))),
             .test_enable (test_enable),
             .gated_clk   (entry_clk)
         );
