@@ -164,9 +164,7 @@ report_tns -digits 1
 set hold_margin [expr {$design eq "ldpc_cluster" ? 30 : 15}]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_hold_in_steps $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

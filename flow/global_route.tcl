@@ -86,9 +86,7 @@ if {$design eq "ldpc_cluster"} {
 # the global route's estimate had them balanced (run cluster signoff 1).
 set hold_margin [expr {$design eq "ldpc_cluster" ? 45 : 15}]
 repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_hold_in_steps $hold_margin
 detailed_placement
 global_route -congestion_report_file $out/global_route_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing

@@ -58,3 +58,16 @@ proc save_checkpoint {name} {
     global out
     write_db $out/$name.odb
 }
+
+# Hold repair with the kit's hold buffers, from the longest delay to the shortest. Each pass stops
+# short of the margin by less than the next cell's delay (HB2xp67 about 20 ps and HB1xp67 about
+# 13 ps at FF), so a path short by a few ps takes HB1xp67, at 57% of the area of HB4xp67. Given
+# every size at once, the resizer took HB4xp67 for nearly every path, one on each scan path, where
+# most were short by less than 13 ps (area trial 3).
+proc repair_hold_in_steps {margin} {
+    foreach {cell short} {HB4xp67 20 HB2xp67 13 HB1xp67 0} {
+        unset_dont_use [get_lib_cells */${cell}_ASAP7_75t_R]
+        repair_timing -hold -hold_margin [expr {$margin - $short}] -setup_margin 0
+        set_dont_use [get_lib_cells */${cell}_ASAP7_75t_R]
+    }
+}
