@@ -46,10 +46,12 @@ est::set_parasitics_src placement
 # of the wire, which read one net's 25 um branch as under the limit where the routed slew was
 # 99 ps, so a data net still over the limit in a later round gets a wider margin. Repeaters every
 # 30 um on every data net instead read setup at SS as -17.0 ps against +5.2 ps before. A net that
-# ends on a port takes repeaters every 20 um: the port lies on the die's edge, where the route to
-# it detours, and scan_out[4]'s last 47 um, estimated under the limit, routed as 84 um and read
-# 102.5 ps at SS (run closure 2).
-set port_repeater_distance 20.0
+# ends on an engine port takes repeaters every 20 um: the port lies on the die's edge, where the
+# route to it detours, and scan_out[4]'s last 47 um, estimated under the limit, routed as 84 um and
+# read 102.5 ps at SS (run closure 2). The top's port nets keep 50 um, which met the limit in run
+# closure 3. At 20 um the top's 79 um scan_out[80] net took four repeaters, and sign-off's setup
+# on that path fell from +28.8 to +4.9 ps (run closure 4).
+set port_repeater_distance [expr {$design eq "ldpc_engine" ? 20.0 : 50.0}]
 
 # A clock net's driver first steps up one size, which speeds all of the net's branches alike; a
 # buffer in front of part of its loads delays those branches only. The post-route repair of run
