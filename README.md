@@ -285,13 +285,15 @@ after each, and a stage is redone when the content of its inputs changes:
 
 The engine's clock tree is built by its own script (`flow/clock_ldpc_engine.tcl`): each RTL clock gate is
 copied beside every group of up to 16 registers within 25 um, memories get copies of their own on `ICGx8DC`,
-gates behind gates get copies of the first gate beside them, and levels of SLVT buffers join the copies to a
+every gate of the RTL takes the free clock (none stands behind another), and levels of SLVT buffers join the copies to a
 root of at most four taps beside the engine's centre, each tap a quarter of the way in from its group's
 centroid toward the root. The top's trunk is built by
-`flow/clock_ldpc_cluster.tcl` and its register trees by the tree builder. Global route repairs slew, load and
-setup in up to three rounds after its routes are redone. At both levels a post-route repair stage
+`flow/clock_ldpc_cluster.tcl` and its register trees by the tree builder. Hold is repaired with hold buffers from the
+largest to the smallest (`HB4xp67`, `HB2xp67`, `HB1xp67`). Global route repairs slew, load and
+setup in up to three rounds after its routes are redone, and then gives every clock net whose pins have not
+moved the guides of the route that repair was judged on. At both levels a post-route repair stage
 (`flow/eco_slew.tcl`) then buffers the nets within 15 ps of the data slew limit (with a repeater every 20 um on
-a net that ends on a port, every 50 um on others; a clock net's driver first steps up one size) and the paths
+a net that ends on an engine port, every 50 um on others; a clock net's driver first steps up one size) and the paths
 under 5 ps of hold against the extracted routed layout, and routes every net again on its guides (release 1.0 ran it in the engine only, with a 5 ps margin).
 A second stage (`flow/eco_slew_fix.tcl`) reads that route's extraction, buffers the data nets still within 5 ps
 of the slew limit, repairs hold under 5 ps, and routes only the nets that changed. The ECO stage swaps cells to other flavours of the same cell against the
