@@ -77,4 +77,7 @@ closure 4, both            both       signoff  +4.9    0        +16.0      0    
 closure 5, engine route    engine     route    -30.2   n/a      +16.2      0     10,426 um2 (51.69%)    closure_5.rst
 tree trial 1               engine     global   n/a     n/a      n/a        n/a   n/a                    tree_trial_1.rst
 closure 6, engine route    engine     route    -10.3   n/a      +0.4       0     n/a                    closure_6.rst
+port repair trial 1        cluster    eco      -6.9    n/a      +6.4       0     n/a                    port_repair_trial_1.rst
+area trial 3               engine     cts      +13.6   n/a      +13.0      n/a   10,018 um2 (49.67%)    area_trials.rst
+closure 7, engine route    engine     route    -6.7    n/a      +7.1       0     n/a                    closure_7.rst
 ========================== ========== ======== ======= ======== ========== ===== ====================== ==========================================
