@@ -112,24 +112,29 @@ estimate_parasitics -global_routing
 # back after the rounds on every clock net whose pins have not moved (see restore_clock_guides).
 set clock_guides [save_clock_guides]
 set incremental [expr {$design ne "ldpc_cluster"}]
+set slew_margin [expr {$design eq "ldpc_cluster" ? 25 : 10}]
+set wire_limit [expr {$design eq "ldpc_cluster" ? {-max_wire_length 120} : {}}]
 for {set round 1} {$round <= 3} {incr round} {
     set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "global route: round $round, $misses slew and load misses"
     if {$misses == 0} break
     if {$incremental} { global_route -start_incremental -allow_congestion }
-    if {$design eq "ldpc_cluster"} {
-        # The resizer routes its own changes on the global routes, which ended in congestion (GRT-0232)
-        # in the first round of the top on the fourth engine layout (run release 1). Its changes stand,
-        # and the top routes every net anew after them.
-        if {[catch {repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 120} message]} {
-            puts "global route: round $round, repair_design ended with $message"
-        }
-        if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100} message]} {
-            puts "global route: round $round, repair_timing ended with $message"
-        }
-    } else {
-        repair_design -slew_margin 10 -cap_margin 10
-        repair_timing -setup -setup_margin 5 -repair_tns 100
+    # The resizer routes its own changes on the global routes, which ended in congestion (GRT-0232)
+    # in the first round of the top on the fourth engine layout (run release 1) and with an edge usage
+    # of 65535 (GRT-0228) in the first round of the engine in run closure 8. Its changes stand, and
+    # every net is routed anew after them.
+    set repaired 1
+    if {[catch {repair_design -slew_margin $slew_margin -cap_margin 10 {*}$wire_limit} message]} {
+        puts "global route: round $round, repair_design ended with $message"
+        set repaired 0
+    }
+    if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100} message]} {
+        puts "global route: round $round, repair_timing ended with $message"
+        set repaired 0
+    }
+    if {!$repaired && $incremental} {
+        catch {global_route -end_incremental}
+        set incremental 0
     }
     detailed_placement
     # The incremental route cannot move the nets that repair left alone, and it once ended in
