@@ -43,8 +43,29 @@ from a gate copy to the copy of the gate behind it, and 340.9 um on the first-le
 copies. Ten of those first-level nets already had runs on M2 to M4 in the global router's full route, with
 horizontal runs on M4 and none on M6, which the router does only on clock nets that it takes for leaf nets:
 it keeps a clock net to the clock layers only when no load is a register clock pin, so it reads a clock
-gate's clock pin as one. Run *closure 8* removes the gates behind gates in the RTL and moves those nets' guides
-onto M5 and M6 before the detailed route.
+gate's clock pin as one. Run *closure 8* removes the gates behind gates in the RTL.
+
+Lifted guides
+-------------
+
+The detailed route ran once more, at seven threads, on this run's global route with the guides of the
+clock nets above the leaf cells moved onto M5 and M6 where the global router had left them below (commit
+b0b7544)::
+
+    detail route: guides of 23 clock nets, 172.7 um, moved onto M5-M6
+
+It ended with no violation and 612,743 um of wire. The first-level nets' wire below M5 fell from 340.9 to
+242.6 um, most of what is left being the stubs to the pins:
+
+=================================== ================== ==================
+figure, detailed route              as routed          lifted guides
+=================================== ================== ==================
+insertion, latest sink              279.3 ps           278.3 ps
+skew (worst pair, CRPR)             83.5 ps            82.2 ps
+engine share of insertion           273.2 ps           272.3 ps
+setup, hold (SS)                    -6.7 ps, +7.1 ps   -3.9 ps, +7.4 ps
+clock wire below M5 (routed)        12.28%             10.51%
+=================================== ================== ==================
 
 Not run
 -------

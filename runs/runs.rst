@@ -80,4 +80,5 @@ closure 6, engine route    engine     route    -10.3   n/a      +0.4       0    
 port repair trial 1        cluster    eco      -6.9    n/a      +6.4       0     n/a                    port_repair_trial_1.rst
 area trial 3               engine     cts      +13.6   n/a      +13.0      n/a   10,018 um2 (49.67%)    area_trials.rst
 closure 7, engine route    engine     route    -6.7    n/a      +7.1       0     n/a                    closure_7.rst
+closure 7, lifted guides   engine     route    -3.9    n/a      +7.4       0     n/a                    closure_7.rst
 ========================== ========== ======== ======= ======== ========== ===== ====================== ==========================================
