@@ -122,7 +122,8 @@ for {set round 1} {$round <= 3} {incr round} {
     # The resizer routes its own changes on the global routes, which ended in congestion (GRT-0232)
     # in the first round of the top on the fourth engine layout (run release 1) and with an edge usage
     # of 65535 (GRT-0228) in the first round of the engine in run closure 8. Its changes stand, and
-    # every net is routed anew after them.
+    # every net is routed anew after them. The incremental route is not ended then: its end aborted
+    # on an assertion after that error (run closure 8, second try).
     set repaired 1
     if {[catch {repair_design -slew_margin $slew_margin -cap_margin 10 {*}$wire_limit} message]} {
         puts "global route: round $round, repair_design ended with $message"
@@ -132,8 +133,7 @@ for {set round 1} {$round <= 3} {incr round} {
         puts "global route: round $round, repair_timing ended with $message"
         set repaired 0
     }
-    if {!$repaired && $incremental} {
-        catch {global_route -end_incremental}
+    if {!$repaired} {
         set incremental 0
     }
     detailed_placement
