@@ -478,7 +478,11 @@ see one gate delay rather than two. The few free registers hang on leaf buffers.
 eight leaf cells each, BUFx12f buffers up to eight of those within 60 um, and the levels above four each, up to a
 root that takes four at most. The root's four taps stand a quarter of the way from their groups' centroids toward
 the root, which takes the longest of its branches from 88 to about 66 um. A clock net that the post-route repair
-finds near the slew limit gets the next size of its driver before any buffer goes on it. The ``dec_clk`` pin sits
+finds near the slew limit gets the next size of its driver before any buffer goes on it. The global router keeps
+only the nets without a register clock pin on the clock layers and counts a gate's clock pin as one, and its
+incremental repair rounds route torn-up clock nets again below them. Each clock net therefore gets back, after the
+rounds, the guides of the route that repair was judged on, and the guides of the nets above the leaf cells that
+still lie below M5 move onto M5 and M6 before the detailed route (run *closure 7*). The ``dec_clk`` pin sits
 at the north edge and the root near the middle of the registers, about 110 um away, so a buffer beside the pin and
 a repeater halfway to the root drive that wire. The tree builder's own tree was five levels deep below each gate
 and padded with delay buffers, and its macros, given a tree of their own, ran well ahead of the registers (run

@@ -65,7 +65,7 @@ clocks       pass     every item; the pending row of port skew failed only becau
                       under it, and is gone
 electrical   open     the same 6 pins over the data slew, the worst place18424/A at 121 ps
 lvs, routing pass     7 of 7 and 6 of 6
-sdc, constrained, exceptions, corners, parasitics: pass
+sdc          pass     with constrained, exceptions, corners and parasitics
 ============ ======== ===========================================================================
 
 Flat timing

@@ -1,5 +1,5 @@
 Cluster trunk 1, trial: the dec_clk trunk on a wide rule assigned after global routing
-=====================================================================================
+======================================================================================
 
 The trunk reaches the engine clock pins 227.3 to 230.5 ps after the port at aged SS (flat, run *cluster
 signoff 6*), against the top's 200 ps share. The farthest engine pin is 348.4 um from the hub, and the

@@ -1,5 +1,5 @@
 Engine, third layout: its own clock tree and each bank's own registers
-=====================================================================
+======================================================================
 
 ``make route`` and then ``make gds route_report abstract`` (``DESIGN=ldpc_engine``, eight threads) from an
 empty engine folder, in a clean checkout of commits 074754a and 48b5980, whose engine flow is the same. What

@@ -83,17 +83,17 @@ top's 66 of 66; clock wire below the clock layers 9.44% in the engine and 10.43%
 flat timing met setup (+6.1 ps) and hold (+8.2 ps), with insertion 301.4 ps and skew 94.7 ps passing and the
 engine share 295.7 ps failing. Flat timing of the top through both netlists:
 
-================================== ============================================= =============================
-figure, flat, aged SS              run *release 2*                               run *cluster route 10*
-================================== ============================================= =============================
-setup, worst                       -15.5 ps, ``out_valid_reg/QN`` to ``out_last`` +6.1 ps
-hold, worst (FF)                   +8.2 ps                                       +8.2 ps
-``dec_clk`` insertion              525.6 ps (405.8 TT, 354.4 FF)                 546.3 ps
-skew, shared path's derate removed 138.8 ps (103.0 TT, 98.5 FF)                 142.1 ps
-trunk to the engine pins           228.8 to 232.2 ps, skew share 22.7 to 26.5   250.7 to 252.7 ps
-engine trees                       293.1 to 293.4 ps                             293 to 294 ps
-IR at the engines, both levels     at most 1.42% (VSS, ``u_engine4``), estimate  not run
-================================== ============================================= =============================
+================================== ================================================= =============================
+figure, flat, aged SS              run *release 2*                                   run *cluster route 10*
+================================== ================================================= =============================
+setup, worst                       -15.5 ps, ``out_valid_reg/QN`` to ``out_last``    +6.1 ps
+hold, worst (FF)                   +8.2 ps                                           +8.2 ps
+``dec_clk`` insertion              525.6 ps (405.8 TT, 354.4 FF)                     546.3 ps
+skew, shared path's derate removed 138.8 ps (103.0 TT, 98.5 FF)                      142.1 ps
+trunk to the engine pins           228.8 to 232.2 ps, skew share 22.7 to 26.5        250.7 to 252.7 ps
+engine trees                       293.1 to 293.4 ps                                 293 to 294 ps
+IR at the engines, both levels     at most 1.42% (VSS, ``u_engine4``), estimate      not run
+================================== ================================================= =============================
 
 Flat timing reads the ``out_last`` path 15.5 ps worse than sign-off does. The path lies wholly in the top, and
 the cause of the difference has not been found.

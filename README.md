@@ -12,16 +12,18 @@ OPEN, with its mutant draw (25 of 30) and 3 data slew pins at FF open; the top f
 missed setup by 0.013 ps at aged SS, with 8 data slew pins and the levels check open. The run took 6 hours 48
 minutes.
 
-**The current RTL, commit cd7526b, is not signed off.** It puts the engine's unload buffers on clock gates of
-their own, and the engine's clock tree script now builds a tree whose root takes four buffers at most, with
-memory gate copies on `ICGx8DC` (runs/closure_5.rst gives the cause and the figures). Run *closure 5*, a `make
-signoff` of it from an empty build folder, built the engine to its detailed route with no router violation. Run
-*closure 6* rebuilt the engine from its clock tree in that folder at commit 65ee2f7: the root's four taps move a
-quarter of the way toward the root, the post-route repair steps a clock net's driver up before it buffers the
-net, and the global route's repair rounds allow congestion (runs/tree_trial_1.rst and runs/closure_6.rst). It
-reached the detailed route with no router violation, but two second-level clock nets were routed again below
-M5 in the global route's rounds. No post-route stage, sign-off, top flow or project check has run on the current
-flow, so the table below still gives run *closure 4*.
+**The current RTL, commit 616f5b2, is not signed off.** Its engine clocks the parked entries and the check
+node's feed and operand registers through gates on the free clock, with the datapath gate's enable ANDed into
+their own, so that no clock gate stands behind another. The flow now puts back, after the global route's
+repair rounds, the guides that each clock net had in the route that repair was judged on, lifts the guides of
+the clock nets above the leaf cells onto M5 and M6 before the detailed route, and repairs hold with the
+kit's hold buffers from the largest to the smallest. On the RTL before it, run *closure 7* rebuilt the
+engine from its global route with the first two of these, and an extraction of its detailed route reads skew
+82.2 ps, share 272.3 ps and 10.51% of the clock wire above the leaf cells below M5 at aged SS
+(runs/closure_7.rst). Run *closure 8*, the engine of the current RTL and flow built from synthesis, reached
+its tree stage at 47.94% utilization (runs/closure_8.rst), but its global route stopped twice in the first
+repair round on router errors (GRT-0228, then an assertion), so it has no routed layout yet. No post-route stage,
+sign-off, top flow or project check has run on the current RTL, so the table below still gives run *closure 4*.
 
 **Both levels of the RTL of commit 578f1da sign off in run *closure 4*: SIGNOFF PASS for the engine (28 checks
 passed) and for the top (29 passed).** No release or hand-off has been built from that run. Commit 578f1da changed the RTL: the unload reads the five posterior banks side by side, so a
@@ -127,17 +129,12 @@ Open, each with its row in signoff/pending where a check judges it:
 - the engine's clock tree and area in run *closure 4*, after the unload's 730 new registers: share 319.5 ps
   and skew 119.3 ps at aged SS against 250 ps and 100 ps, 13.55% of its clock wire below M5 against 5%, and
   utilization 51.86% against the plan's 45 to 47% at the outline that the specification's die area goal fixes
-  (run *closure 1*: 296.2 ps, skew 97.0 ps, 9.42% and 48.85%). The rebuilt tree of run *closure 5* reads, on an
-  extraction of its detailed route before the post-route stages, skew 95.5 ps, share 291.3 ps and 11.07% of
-  that clock wire below M5, against 107.7 ps, 313.5 ps and 15.96% for run *closure 4* at the same point; the
-  flat figures wait for the finished layout. There the root's net read 89.1 ps of slew at SS at its northern
-  buffer, and the post-route repair stage put buffers on it. Run *closure 6* moved the root's taps in, which
-  on the global route's estimate before repair took skew from 109.7 to 85.9 ps (run *tree trial 1*), but the
-  global route's incremental repair rounds routed clock nets again off their layers: on its detailed route
-  14.92% of that clock wire lies below M5, 171.6 um of it on two second-level nets, and on an extraction of that
-  route skew reads 99.3 ps and share 288.0 ps at aged SS. Utilization stays about three points over run *closure 1* (51.07% after the tree stage against 47.94%): the unload's
-  registers, logic and repair buffers take 571 um2 at placement, and gating the buffers took off no placed
-  area;
+  (run *closure 1*: 296.2 ps, skew 97.0 ps, 9.42% and 48.85%). With the clock guides put back after the global
+  route's repair rounds and lifted onto M5 and M6 before the detailed route, an extraction of the engine's
+  detailed route reads skew 82.2 ps, share 272.3 ps and 10.51% of that clock wire below M5 (run *closure 7*, on
+  the RTL before commit 616f5b2); the flat figures wait for a finished layout. On the current RTL and flow the
+  engine's utilization after the tree stage is 47.94%, as in run *closure 1*, against 50.27% in run *closure 6*
+  (run *closure 8*, not finished);
 - the project's flat timing of the top through both netlists misses setup by 7.5 ps at func SS on the
   `scan_out[80]` path that sign-off reads at +4.9 ps (run *closure 4*); hold passes at +5.9 ps. The two time
   the engines differently (flat netlists against the engine's Liberty views) and reference the port budgets to
@@ -198,10 +195,14 @@ Weaknesses found on the way, not judged by sign-off:
 - the top's DRC on 864 windows ends 162 minutes into its 162-minute sign-off (run *closure 4*), and sets its
   length;
 - the top's `scan_out[80]` path, through 23 buffers from `u_collect.u_port_buffer.skid_valid_reg`, signed off
-  at +4.9 ps in run *closure 4* against +28.8 ps in run *closure 3*; between the two runs the post-route
-  repair stage began placing a repeater every 20 um on port nets, and the two paths were not compared buffer
-  by buffer;
+  at +4.9 ps in run *closure 4* against +28.8 ps in run *closure 3*. Traced buffer by buffer, the post-route
+  repair's repeater every 20 um put four buffers on its 79 um port net, which had not detoured (run *port
+  repair trial 1*). The top's port nets take a repeater every 50 um again, which on run *closure 4*'s route read
+  the path at -6.9 ps after the stage against -61.9 ps; no finished top layout or flat check has this change;
 - the engine's stamps cover the shared global route script, so any edit to it rebuilds the engine too;
+- the engine's global-route repair rounds meet router errors inside the resizer's own route (GRT-0228 in run
+  *closure 8*). The stage then routes every net anew, a path that has not run on the engine; in run *closure 6*'s
+  second try, rounds that routed every net anew left long data routes and setup at -192.8 ps;
 - CI takes 24 to 28 minutes against an aim of 20 (27 minutes 19 seconds on the last landing before run *closure
   1*), set by the top mutant check's equivalence proof;
 - the unit benches under tests/top and the engine-level bench repeat the register block's instance, clocks,
