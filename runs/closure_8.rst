@@ -56,13 +56,20 @@ The repair round was then made to keep the resizer's changes after such an error
 
 but the incremental route's end, called after it, aborted on an assertion in the router
 (``std::vector<grt::GPoint3D>`` index out of range, signal 6). The stage now leaves the incremental route
-unended after such an error and routes every net anew. That path has not run: the session ended before a
-third try could reach it, so this run has no global route.
+unended after such an error and routes every net anew. In the third try round 1 caught the error again, every
+net was routed anew, and rounds 2 and 3 found 31 and 49 slew and load misses::
+
+    global route: clock guides of the first route put back on 863 nets, 2 kept their own
+
+The stage ended at setup +3.0 ps and hold +0.5 ps on the rounds' own routes, with ``scan_out[5]`` at 256.9 ps
+and a dozen other pins up to 120 ps over the data slew limit at SS, which the post-route repair stages are
+for. With the gates behind gates gone, 114 clock nets lie above the leaf cells (284 in run *closure 7*), and
+their guides lay 0.92% below M5 before the detailed route's lift.
 
 Not run
 -------
 
-The global route, the detailed route, the post-route stages, the ECO and final stages, the views, both
+The detailed route, the post-route stages, the ECO and final stages, the views, both
 sign-offs, the top's flow and ``make checks`` did not run on the current RTL and flow. The engine's clock
 figures on this RTL are the tree stage's estimate above; the flat skew, share and clock-layer figures wait for
 the routed engine.

@@ -82,4 +82,5 @@ area trial 3               engine     cts      +13.6   n/a      +13.0      n/a  
 closure 7, engine route    engine     route    -6.7    n/a      +7.1       0     n/a                    closure_7.rst
 closure 7, lifted guides   engine     route    -3.9    n/a      +7.4       0     n/a                    closure_7.rst
 closure 8, engine tree     engine     cts      +13.4   0        +12.9      n/a   9,668 um2 (47.94%)     closure_8.rst
+closure 8, global route    engine     route    +3.0    0        +0.5       0     n/a                    closure_8.rst
 ========================== ========== ======== ======= ======== ========== ===== ====================== ==========================================

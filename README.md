@@ -21,8 +21,8 @@ kit's hold buffers from the largest to the smallest. On the RTL before it, run *
 engine from its global route with the first two of these, and an extraction of its detailed route reads skew
 82.2 ps, share 272.3 ps and 10.51% of the clock wire above the leaf cells below M5 at aged SS
 (runs/closure_7.rst). Run *closure 8*, the engine of the current RTL and flow built from synthesis, reached
-its tree stage at 47.94% utilization (runs/closure_8.rst), but its global route stopped twice in the first
-repair round on router errors (GRT-0228, then an assertion), so it has no routed layout yet. No post-route stage,
+its tree stage at 47.94% utilization (runs/closure_8.rst), and its global route after two tries that
+stopped on router errors (GRT-0228, then an assertion); its detailed route has not run. No post-route stage,
 sign-off, top flow or project check has run on the current RTL, so the table below still gives run *closure 4*.
 
 **Both levels of the RTL of commit 578f1da sign off in run *closure 4*: SIGNOFF PASS for the engine (28 checks
@@ -201,7 +201,8 @@ Weaknesses found on the way, not judged by sign-off:
   the path at -6.9 ps after the stage against -61.9 ps; no finished top layout or flat check has this change;
 - the engine's stamps cover the shared global route script, so any edit to it rebuilds the engine too;
 - the engine's global-route repair rounds meet router errors inside the resizer's own route (GRT-0228 in run
-  *closure 8*). The stage then routes every net anew, a path that has not run on the engine; in run *closure 6*'s
+  *closure 8*). The stage then routes every net anew, which in run *closure 8* ended its rounds at setup +3.0 ps
+  with port and data pins up to 256.9 ps over the slew limit, left to the post-route stages; in run *closure 6*'s
   second try, rounds that routed every net anew left long data routes and setup at -192.8 ps;
 - CI takes 24 to 28 minutes against an aim of 20 (27 minutes 19 seconds on the last landing before run *closure
   1*), set by the top mutant check's equivalence proof;
